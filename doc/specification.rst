@@ -1,0 +1,443 @@
+Snohomish-BRD specification
+===========================
+
+Snohomish-BRD banks carrier samples from one channelizer output, demodulates
+each 512-sample segment in one of ``NUM_LANES`` lanes, and adds the LLRs into
+codewords that it streams to the decoder pool. It is one flat block on ASAP7 at
+1.125 GHz (``clk``, 889 ps), closed at SS (0.63 V, 100 C) with 5% OCV, and it is
+instantiated eight times on the gateway die. The planned lane count is two, which
+gives two samples a cycle.
+
+What you see at the ports and registers, the field formats, the pairing and
+ordering rules and the reset behaviour are in the interface document. This page
+gives the arithmetic that the reference model follows bit for bit, the units and
+their timing, the clocks, and the floorplan.
+
+Notation
+--------
+
+``>>>`` is an arithmetic shift right. ``sat_n(v)`` clamps ``v`` to the range of an
+n-bit signed number, and ``sat31(v)`` clamps it to -31 to +31. Every narrowing
+rounds half up: a value ``v`` is narrowed by ``k`` bits as
+``(v + 2^(k-1)) >>> k``. Angles are fractions of a turn. Widths are chosen so
+that no intermediate value wraps, except where wrapping is stated.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Registers
+   * - ``clk``
+     - 889 ps
+     - port, north edge
+     - everything but the AXI4-Lite slave
+   * - ``clk_div2``
+     - 1,778 ps
+     - clock gate ``u_clocks.u_div_gate`` on ``clk``
+     - AXI4-Lite slave and configuration registers
+
+The toggle register ``u_clocks.phase_q`` inverts on every ``clk`` edge and
+drives ``axil_phase``. The divider gate's enable is ``phase_q`` or the AXI4-Lite
+domain's reset, so ``clk_div2`` rises at the end of each cycle in which
+``phase_q`` is high, and on every edge while the AXI4-Lite domain is in reset.
+In the SDC it is a generated clock on the gate's output with edges 1, 2 and 5 of
+``clk``, and paths between the two clocks are timed as synchronous.
+``phase_q`` is cleared only while both domains are in reset.
+
+``rst_n`` and ``s_axil_aresetn`` each pass through a two-register synchronizer on
+``clk`` (``u_clocks.u_main_reset_sync`` and ``u_clocks.u_axil_reset_sync``).
+Their outputs, ``main_reset`` and ``axil_reset``, are active-high synchronous
+resets for their domains. The AXI4-Lite registers sample ``axil_reset`` at
+``clk_div2`` edges.
+
+Events between the domains are handled so that each is seen exactly once. A
+request from the AXI4-Lite domain is a level held for a whole ``clk_div2``
+cycle, and the main domain acts on it only in the cycle that ``axil_phase``
+marks. A completion from the main domain is a level that stays until the
+AXI4-Lite side drops its request, so that the next ``clk_div2`` edge sees it.
+Error events are counted in the main domain.
+
+In ``shift`` mode ``scan_en`` opens every clock gate, including the divider's,
+so the block is one clock domain at the 10 ns shift clock. Scan is inserted by
+the layout flow (32 chains of at most 500 registers). The RTL declares the scan
+ports, drives ``scan_out`` low and takes ``scan_en`` only to the clock gates'
+test enables.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_clocks``
+     - ``brd_clocks``
+     - Reset synchronizers, divider gate, ``axil_phase``
+   * - ``u_ingress``
+     - ``brd_ingress``
+     - Framing, lane and slot choice, bank writes
+   * - ``u_descriptors``
+     - ``brd_descriptor_queue``
+     - Four-entry descriptor queue
+   * - ``u_scheduler``
+     - ``brd_scheduler``
+     - Pairing, error checks, interlocks, segment start, closing queue
+   * - ``u_state``
+     - ``brd_state_arbiter``
+     - State-table port, host table commands
+   * - ``g_lane[l].u_lane``
+     - ``brd_lane``
+     - Bank reads, derotator, interpolator, pilot phase, rotator, demapper
+   * - ``u_combiner``
+     - ``brd_combiner``
+     - Word staging, codeword memory schedule, saturating adds, valid flags
+   * - ``u_egress``
+     - ``brd_egress``
+     - Codeword drain and output stream
+   * - ``u_registers``
+     - ``brd_registers``
+     - AXI4-Lite slave and configuration registers (``clk_div2``)
+   * - ``u_status``
+     - ``brd_status``
+     - Counters and latency monitors (``clk``)
+   * - ``g_bank[b].u_bank``
+     - ``brd_sample_bank``
+     - Wrapper of ``fakeram_256x128``
+   * - ``u_state_ram``
+     - ``brd_state_ram``
+     - Wrapper of ``fakeram_256x64``
+   * - ``g_cw_mem[m].u_cw_mem``
+     - ``brd_codeword_ram``
+     - Wrapper of ``fakeram7_256x256``
+
+The lane's stages are modules of their own: ``brd_nco``, ``brd_sincos``,
+``brd_farrow``, ``brd_pilot`` (correlator and CORDIC), ``brd_rotator`` (delay
+queue and rotation) and ``brd_demapper``. Clock gates are ``brd_clock_gate``
+around the kit's ``ICGx1_ASAP7_75t_L``, with the test enable on ``scan_en``.
+Synchronizers are ``brd_sync``.
+
+Every memory wrapper registers its macro's read data, so read data issued in
+cycle ``t`` is in the wrapper's output register in cycle ``t+2``. The macros'
+behavioural models in the kit OR a write into the old word, so simulation uses
+the project's own models in ``tb/models``.
+
+Sample ingress
+--------------
+
+A free-running two-bit counter ``bank_phase`` (cleared by the main reset) orders
+the bank ports. The ingress writes a bank only in cycles where bit 0 is 0, and a
+lane reads only when it is 1, so the two never contend.
+
+Each lane owns banks ``2l`` and ``2l+1`` and four sample slots. Slot ``j`` of
+lane ``l`` is bank ``2l + j/2``, words ``128 (j mod 2)`` to
+``128 (j mod 2) + 127``. Word ``w`` of a segment holds samples ``4w`` to
+``4w+3``, the oldest in bits 31:0. The ingress packs beats ``2w`` and ``2w+1``
+into word ``w`` and writes it in the next cycle whose ``bank_phase`` bit 0 is 0.
+
+Before the first beat of a segment the ingress holds an allocated slot. In each
+cycle without one (and not dropping beats), it picks the lane with the smallest
+backlog, the lower lane on a tie, and allocates that lane's lowest free slot. If
+that lane has none it tries again in the next cycle. A lane's backlog is
+counted in words: 128 is added when a slot of the lane is allocated, 1 is taken
+away for each word that the lane reads, and 128 for a segment of the lane that
+is discarded before its first read. This gives each segment to the lane whose
+queued reads end first and keeps two lanes half a segment apart.
+
+A segment is complete when its last word has been written. It then joins the
+queue of complete segments, in arrival order, with its lane, slot and tag.
+Framing errors free the slot at once.
+
+Pairing and the segment table
+-----------------------------
+
+The scheduler pairs the head of the complete-segment queue with the head of the
+descriptor queue in one cycle, with the outcomes of the interface document. The
+descriptor queue stores, for each descriptor, a flag for non-zero reserved bits
+in place of those bits.
+
+A paired segment gets an entry in its lane's segment table, a queue of four
+entries in pairing order. Pairing waits while that queue is full. An entry holds
+the descriptor's fields, a pairing sequence number, the first and last LLR
+position, the start word ``offset / 42`` and field ``offset mod 42``, a
+``drain_wait`` count, and three flags: started, state written back, and
+combined. An entry leaves the table when it is both written back and combined.
+A segment is older than another when its sequence number is, modulo 256.
+
+A codeword is closed by a paired descriptor with ``last`` set, or a discarded
+one. Closing pushes the slot and terminal onto the closing queue (eight entries,
+pairing waits while it is full) and adds one to the slot's count of pending
+closes. A new entry's ``drain_wait`` is the slot's count of pending closes just
+before its own pairing.
+
+The oldest entry of each lane that has not started may start when:
+
+- no older entry of any lane with the same terminal is still to be written back;
+- no older entry of any lane with the same codeword slot and an overlapping LLR
+  range is still to be combined;
+- its ``drain_wait`` is zero.
+
+The scheduler then reads the terminal's state entry (lanes in order, lower lane
+first) and, two cycles later, loads the lane's start register with the entry,
+the segment's fields and ``CONFIG``. The lane takes it at its next read cycle
+after its current segment's last word. When a drain of slot ``s`` ends, every
+entry of slot ``s`` with a non-zero ``drain_wait`` counts down by one, and so
+does the slot's count of pending closes.
+
+State table port
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Access
+   * - 1
+     - Lane write-backs, lower lane first
+   * - 2
+     - Scheduler reads for a segment start
+   * - 3
+     - Host command, in an otherwise idle cycle
+
+A host write checks the in-flight terminals in the cycle in which it writes the
+macro. An entry counts as in flight from the cycle after its pairing. A write
+issued in cycle ``t`` is seen by a read issued in cycle ``t+1``, and the
+scheduler clears an entry's written-back flag in the cycle of the write.
+
+Lane datapath
+-------------
+
+A lane processes one sample a cycle. Let ``s`` be the cycle of the segment's
+first bank read. Word ``w`` is read in cycle ``s + 4w``, and the next segment's
+word 0 can be read in cycle ``s + 512``, which gives an initiation interval of 512
+cycles.
+
+Derotator
+~~~~~~~~~
+
+The phase accumulator ``acc`` is 24 bits and wraps. For sample ``n``,
+``acc_0 = phase * 256`` and ``acc_(n+1) = acc_n + freq`` with ``freq`` sign
+extended. The sine and cosine come from a table addressed by
+``a = ((acc_n + 2^13) >> 14) mod 1024``:
+
+``cos_a = floor(8191 cos(2 pi a / 1024) + 0.5)`` and
+``sin_a = floor(8191 sin(2 pi a / 1024) + 0.5)``, 14-bit signed.
+
+The same table serves the rotator. The derotated sample is
+
+``yi = sat16((xi cos_a + xq sin_a + 2^12) >>> 13)``
+
+``yq = sat16((xq cos_a - xi sin_a + 2^12) >>> 13)``
+
+The multiplies take two pipeline stages: the four products, then the sums,
+rounding and saturation.
+
+Interpolator
+~~~~~~~~~~~~
+
+Symbol ``k`` (0 to 255) lies at ``t_k = tau + k (2048 - rate)`` in units of 2^-10
+sample. Its base sample is ``m = t_k >> 10`` and its fraction
+``mu = t_k mod 1024``. The taps are ``a, b, c, d = y[m-1], y[m], y[m+1], y[m+2]``,
+each index clamped to 0 to 511. For I and Q alike:
+
+``v2 = a - b - c + d``
+
+``v1 = -a - b + 3c - d``
+
+``u = (v1 * 1024 + v2 * mu + 2^9) >>> 10``
+
+``z = sat16(((u * mu + 2^10) >>> 11) + b)``
+
+This is the piecewise-parabolic Farrow structure with alpha of one half, with
+``v1`` and ``v2`` kept at twice their value. Because the rate lies between 1.75
+and 2, each sample completes at most one symbol, and symbol ``k`` is computed in
+the cycle after sample ``min(m + 2, 511)`` enters the tap window. The window is
+filled with ``y[0]`` at the first sample of a segment.
+
+Pilot phase
+~~~~~~~~~~~
+
+Symbols 0 to 31 are pilots. Pilot ``k`` is ``(pi + j pq)`` with ``pi = 1 - 2 P[2k]``
+and ``pq = 1 - 2 P[2k+1]``, where ``P = 64'h9A3C_E15B_7204_D68F`` and ``P[0]`` is
+its least significant bit. The correlation, in 22 bits, is
+
+``ci = sum(zi pi + zq pq)`` and ``cq = sum(zq pi - zi pq)`` over k = 0 to 31.
+
+A CORDIC in vectoring mode gives its angle ``theta`` in units of 2^-16 turn,
+modulo 2^16. With ``x, y`` 24-bit signed: if ``ci < 0`` then ``x = -ci``,
+``y = -cq`` and ``theta = 32768``, else ``x = ci``, ``y = cq`` and ``theta = 0``.
+Then for ``i = 0`` to 13, with ``h(v) = v`` for ``i = 0`` and
+``h(v) = (v + 2^(i-1)) >>> i`` otherwise:
+
+- if ``y >= 0``: ``x, y = x + h(y), y - h(x)`` and ``theta += A_i``;
+- else: ``x, y = x - h(y), y + h(x)`` and ``theta -= A_i``.
+
+``A_i = floor(65536 atan(2^-i) / (2 pi) + 0.5)``, which gives 8192, 4836, 2555,
+1297, 651, 326, 163, 81, 41, 20, 10, 5, 3 and 1. Each iteration is one pipeline
+stage.
+
+Rotator
+~~~~~~~
+
+Data symbols 32 to 255 wait in a 16-entry queue until ``theta`` is known, and
+then leave it at one a cycle, twice the rate at which they arrive. The rotator
+uses the table entry ``a = ((theta + 32) >> 6) mod 1024`` and the derotator's
+formula, with ``z`` in place of ``x``. The queue drains within the segment, so
+the wait adds nothing to the segment's latency.
+
+Demapper
+~~~~~~~~
+
+From the rotated symbol ``(ri, rq)``, QPSK gives ``D0 = ri`` and ``D1 = rq``.
+8PSK takes the points at angles ``45m`` degrees with label ``m xor (m >> 1)``
+and the correlations
+
+``e = ((ri + rq) * 23170 + 2^14) >>> 15`` and ``f = ((ri - rq) * 23170 + 2^14) >>> 15``
+
+``corr = [ri, e, rq, -f, -ri, -e, -rq, f]`` for m = 0 to 7.
+
+``Dk`` is the largest ``corr[m]`` over the points whose label bit ``k`` is 0,
+less the largest over those whose bit ``k`` is 1 (max-log). Then
+``LLRk = sat31((Dk * gain + 2^15) >>> 16)``. A positive LLR favours a 0 bit.
+
+State write-back
+~~~~~~~~~~~~~~~~
+
+After sample 511, ``acc_512`` is known. The lane writes back
+
+``freq' = sat18(freq + ((ts + 2^(k-1)) >>> k))`` if ``freq_track`` is set, else
+``freq``, with ``ts`` being ``theta`` as a signed 16-bit value and
+``k = freq_shift + 1``;
+
+``phase' = (((acc_512 + 2^7) >> 8) + theta) mod 2^16`` if ``phase_track`` is
+set, else without ``theta``.
+
+Other fields are written back as read.
+
+Combiner
+--------
+
+Each lane gathers the LLRs of one codeword word in a staging register with a
+mask of the fields that it has written. The word moves to the lane's pending
+register when its field 41 is written or when the segment's last LLR is written.
+The next segment of the lane starts in a new staging word.
+
+Both codeword memories run one schedule, a frame of ``F = 2 NUM_LANES + 2``
+cycles. Lane ``l`` reads in position ``l`` and writes in position ``l + 3``, and
+the egress reads in the two positions left (positions 2 and 5 for two lanes,
+1 and 2 for one lane, 6 and 7 for three). Codeword slots 0 to 3 lie in memory 0
+and 4 to 7 in memory 1, at address ``(slot mod 4) * 64 + word``.
+
+A lane with a pending word reads its memory in its read position, and in the
+cycle when the read data arrives (two cycles later) adds each masked field to
+the old one with ``sat31``. It writes the sum in its write position, which sets
+the word's valid flag. A word whose flag is clear reads as zero. If a lower lane
+updated the same word earlier in the same frame, its write is not yet in the
+memory, so the bypass takes that lane's sum in place of the read data (the
+nearest such lane wins). This is the one-cycle same-word case at a boundary word
+that two segments share.
+
+The 512 valid flags are registers, cleared by the main reset and, for a slot's
+64 words, when the egress has read the slot's last word.
+
+Egress
+------
+
+The egress takes the head of the closing queue when no entry of that slot with a
+zero ``drain_wait`` is still to be combined. It reads the slot's words in order
+in its frame positions, while fewer than four words are in its output queue or
+on their way, and sends each word as two beats. When the last word's data has
+arrived, the slot's flags are cleared and the drain ends.
+
+Timing of one segment
+---------------------
+
+The cycle table counts from ``s``, the cycle of the segment's first bank read.
+``n_k = min(m_k + 2, 511)`` is the sample that completes symbol ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register holds
+     - Cycle
+   * - Bank word ``w`` read issued
+     - ``s + 4w``
+   * - Word ``w`` in the bank wrapper's read register
+     - ``s + 4w + 2`` to ``s + 4w + 5``
+   * - Sine and cosine of ``acc_n``
+     - ``s + n + 2``
+   * - Derotator products of sample ``n``
+     - ``s + n + 3``
+   * - Derotated sample ``y_n``
+     - ``s + n + 4``
+   * - Tap window ending at ``y_n``
+     - ``s + n + 5``
+   * - Taps, ``v1``, ``v2`` and ``mu`` of symbol ``k``
+     - ``s + n_k + 6``
+   * - ``v2 mu``
+     - ``s + n_k + 7``
+   * - ``u``
+     - ``s + n_k + 8``
+   * - ``u mu``
+     - ``s + n_k + 9``
+   * - Symbol ``z_k`` (leaves the interpolator)
+     - ``z_k = s + n_k + 10``
+   * - Correlation after pilot 31
+     - ``z_31 + 1``
+   * - CORDIC start, iteration ``i``
+     - ``z_31 + 2``, ``z_31 + 3 + i``
+   * - ``theta``
+     - ``z_31 + 16``
+   * - Rotator sine and cosine
+     - ``z_31 + 17``
+   * - Data symbol ``k`` leaves the queue (cycle ``q_k``)
+     - at least ``max(z_k + 1, z_31 + 17)``
+   * - Rotator products, rotated symbol ``r_k``
+     - ``q_k + 1``, ``r_k = q_k + 2``
+   * - Demapper stages, LLRs
+     - ``r_k + 1`` to ``r_k + 4``, ``r_k + 5``
+   * - Word to the pending register
+     - ``r_k + 6``
+   * - Codeword read, sum, write
+     - ``c``, ``c + 2``, ``c + 3``, with ``c`` the first read position at or
+       after ``r_k + 6``
+
+Pilot latency. The last pilot leaves the interpolator in ``z_31``. Symbol 32 has
+``n_32 >= n_31 + 1``, so it is queued by ``z_31 + 1`` and leaves the queue in
+``z_31 + 17``. It leaves the rotator in ``z_31 + 19``: 19 cycles, within the 28
+allowed.
+
+Segment latency. Symbol 255 has ``n_255 <= 511`` because ``tau + 255 * 2 < 511``,
+so ``z_255 <= s + 521``. The queue is empty by then (it drains at one a cycle from
+``z_31 + 17``, well before the segment's end), so ``q_255 = z_255 + 1`` and
+``r_255 <= s + 524``. The LLRs are ready in ``s + 529``, the word is pending in
+``s + 530``, and the read position comes within ``F - 1 = 5`` cycles, so
+``c <= s + 535`` and the last write is in ``s + 538`` at the latest. Counting
+both ends, the segment takes at most 539 cycles, within the 544 allowed.
+
+``SEGMENT_CYCLES_MAX`` counts from ``s`` to the last write, both included, and
+``PILOT_CYCLES_MAX`` from ``z_31`` to ``r_32``.
+
+The write-back is requested in cycle ``s + 513``, once ``acc_512`` is known.
+
+Floorplan
+---------
+
+The block is one flat level. Its macros form one row across the middle of the
+core. From the west: the ingress logic at the west edge; bank 0 (mirrored) and
+bank 1 facing each other across lane 0's channel; banks 2 and 3 across lane 1's;
+the state table in the middle; codeword memory 0 (mirrored) and codeword memory
+1, flush with the east edge, across the combiner's channel. Lane 0 runs along the
+north side of the row and lane 1 along the south side. Each lane's pipeline
+registers stand in bit-slice columns, least significant bit lowest, with the same
+pattern in both lanes one lane pitch apart. Samples and descriptors enter on the
+west edge, codewords leave on the east edge, and AXI4-Lite, the clock and the
+resets are on the north edge, scan on the south.
+
+Signals use M1 to M7, and M8 and M9 carry power only.
