@@ -1,0 +1,27 @@
+include = "signoff/snohomish_brd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/snohomish_brd.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, each sampled by its own two-register synchronizer"
