@@ -25,3 +25,12 @@ scheme = "synchroniser"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
 reason = "both resets are asynchronous inputs, each sampled by its own two-register synchronizer"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x256"
