@@ -194,8 +194,10 @@ Pairing
 
 The oldest complete segment is paired with the oldest descriptor. Order is by
 slot modulo 256 and then by carrier: tag A is older than tag B when
-``(B.slot - A.slot) mod 256`` lies in 1 to 128, or when the slots are equal and
-``A.carrier < B.carrier``.
+``(B.slot - A.slot) mod 256`` lies in 1 to 127, or when the slots are equal and
+``A.carrier < B.carrier``. When the slots are exactly 128 apart, the segment is
+taken as the older one. The tag comparison comes first: when the tags differ,
+the descriptor's other fields are not checked.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +299,7 @@ sample has passed the derotator.
      - Timing phase of symbol 0, in units of 2^-10 sample, 0 to 1023
    * - 51:44
      - ``rate``
-     - Samples a symbol, as 2 - ``rate`` / 1024 (1.75 to 2)
+     - Samples a symbol, as 2 - ``rate`` / 1024 (1.751 to 2)
    * - 59:52
      - ``gain``
      - Demapper gain, unsigned, in units of 2^-16
@@ -387,7 +389,7 @@ A write to a command register acts only if ``wstrb[0]`` is set.
      - ``COUNT_SEGMENTS``
      - RO
      - 0
-     - Segments paired and combined, 32 bits, wrapping
+     - Segments paired, counted when their last word is combined, 32 bits, wrapping
    * - 0x024
      - ``COUNT_CODEWORDS``
      - RO

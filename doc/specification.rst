@@ -255,7 +255,7 @@ each index clamped to 0 to 511. For I and Q alike:
 ``z = sat16(((u * mu + 2^10) >>> 11) + b)``
 
 This is the piecewise-parabolic Farrow structure with alpha of one half, with
-``v1`` and ``v2`` kept at twice their value. Because the rate lies between 1.75
+``v1`` and ``v2`` kept at twice their value. Because the rate lies between 1.751
 and 2, each sample completes at most one symbol, and symbol ``k`` is computed in
 the cycle after sample ``min(m + 2, 511)`` enters the tap window. The window is
 filled with ``y[0]`` at the first sample of a segment.
@@ -275,7 +275,7 @@ modulo 2^16. With ``x, y`` 24-bit signed: if ``ci < 0`` then ``x = -ci``,
 Then for ``i = 0`` to 13, with ``h(v) = v`` for ``i = 0`` and
 ``h(v) = (v + 2^(i-1)) >>> i`` otherwise:
 
-- if ``y >= 0``: ``x, y = x + h(y), y - h(x)`` and ``theta += A_i``;
+- if ``y >= 0``: ``x, y = x + h(y), y - h(x)`` and ``theta += A_i``, both from the old ``x`` and ``y``;
 - else: ``x, y = x - h(y), y + h(x)`` and ``theta -= A_i``.
 
 ``A_i = floor(65536 atan(2^-i) / (2 pi) + 0.5)``, which gives 8192, 4836, 2555,
@@ -413,7 +413,7 @@ Pilot latency. The last pilot leaves the interpolator in ``z_31``. Symbol 32 has
 ``z_31 + 17``. It leaves the rotator in ``z_31 + 19``: 19 cycles, within the 28
 allowed.
 
-Segment latency. Symbol 255 has ``n_255 <= 511`` because ``tau + 255 * 2 < 511``,
+Segment latency. Symbol 255 has ``m_255 <= 510`` because ``t_255 <= 1023 + 255 * 2048``, so ``n_255 <= 511``,
 so ``z_255 <= s + 521``. The queue is empty by then (it drains at one a cycle from
 ``z_31 + 17``, well before the segment's end), so ``q_255 = z_255 + 1`` and
 ``r_255 <= s + 524``. The LLRs are ready in ``s + 529``, the word is pending in

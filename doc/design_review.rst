@@ -1,0 +1,201 @@
+Snohomish-BRD design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each finding below was shown
+with a failing case, and the plan was fixed as stated. No requirement was eased.
+Findings 28 and later came up while the specification was written, and were
+reviewed in the same way.
+
+The last column names the testbench run (``+test=NAME``) or the flow run that
+covers the finding. A dash means that no run covers it yet. Runs are recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 35 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A read-modify-write on every symbol needs up to 4 accesses a cycle on a
+       single-port codeword memory, and throughput falls to about 1.1 samples a
+       cycle.
+     - serious
+     - Each lane stages one word (21 QPSK or 14 8PSK symbols) and makes one read
+       and one write per word, in a fixed frame shared with the egress.
+     - ``workload`` (2 samples a cycle, 544 cycles, both lanes in one memory),
+       ``bypass``
+   * - 2
+     - A slot is reused before its codeword drains, and slots are never cleared,
+       so a codeword adds onto old or unknown words.
+     - serious
+     - 512 valid flags in registers, cleared by ``rst_n`` and at the end of a
+       drain. A segment waits while its slot holds an earlier codeword.
+     - ``ordering`` (slot reuse), ``reset_main``, four-state simulation (later)
+   * - 3
+     - The egress drains a slot while an earlier segment of the codeword is still
+       running.
+     - serious
+     - A slot drains only when its closing segment and every other segment of the
+       codeword have finished combining.
+     - ``ordering`` (last-flag segment finishes first)
+   * - 4
+     - At the segment edges the four-tap interpolator needs samples outside the
+       segment, so the RTL and the model could disagree and a segment gives 255
+       symbols.
+     - serious
+     - Exactly 256 symbols, with taps outside the segment repeating the first or
+       last sample, in the model and the RTL.
+     - ``edges``
+   * - 5
+     - A main reset stops ``clk_div2`` or runs it at full speed, and an
+       outstanding host access never completes.
+     - serious
+     - Both synchronizers on ``clk``. The divider runs through either reset
+       alone.
+     - ``reset_main``, ``reset_axil``
+   * - 6
+     - One lost descriptor or cut segment shifts every later pairing.
+     - serious
+     - Framing errors discard the segment and resynchronize on ``tlast``. On a
+       tag mismatch the older of the pair is discarded.
+     - ``errors``, ``reset_main``
+   * - 7
+     - Two lanes finishing together let lane timing decide codeword order.
+     - minor
+     - Codewords leave in the order of their closing descriptors.
+     - ``workload``, ``ordering``
+   * - 8
+     - A false path on the scan ports in ``func`` removes their hold check.
+     - minor
+     - Scan ports are timed against ``clk`` at 445 ps in ``func``, with
+       ``scan_en`` held low by case analysis.
+     - ``signoff run --early`` in CI
+   * - 9
+     - Cell area per cell and the hold buffers were underestimated.
+     - minor
+     - 0.16 um2 a placed cell for the first outline, and the lane count chosen on
+       the synthesized count plus 7,000 buffers.
+     - synthesis count (``runs/``)
+   * - 10
+     - A 124-bit register does not fit one column of a 31 um lane band.
+     - minor
+     - At most 96 bits a column.
+     - CI floorplan check (slice order and pitch)
+   * - 11
+     - A third lane has no place in the floorplan.
+     - minor
+     - The floorplan serves one or two lanes.
+     - synthesis count (``runs/``)
+   * - 12
+     - Gaps between a lane's segments are never recovered.
+     - serious
+     - Pairing, interlock checks and the state read for the next segment happen
+       while the current one runs, for an initiation interval of 512 cycles.
+     - ``workload`` (``samples_per_cycle``, ``s_axis_smp_tready`` high)
+   * - 13
+     - Choosing the lane by queued segment count puts the lanes in step and lets
+       one idle.
+     - minor
+     - The lane whose queued reads end first gets the segment.
+     - ``workload`` (no lane idles, lanes half a segment apart)
+   * - 14
+     - A discarded segment holds its slot or terminal, and an offset can run past
+       its slot.
+     - serious
+     - Every check, the offset range included, is made at pairing, before any
+       interlock or slot bookkeeping.
+     - ``errors``
+   * - 15
+     - An earlier overlapping segment that has not started is overtaken, and the
+       saturating sum differs (11 against 25).
+     - serious
+     - A segment waits for every earlier overlapping segment of its slot, started
+       or not.
+     - ``ordering``
+   * - 16
+     - The block's timing views cannot express ``clk_div2``, so the top times
+       AXI4-Lite at 889 ps.
+     - serious
+     - The integration notes give the top-level constraint, two ``clk`` cycles
+       for setup and one for hold, qualified by ``axil_phase``.
+     - \-
+   * - 17
+     - A main reset cuts a codeword packet at the decoder pool.
+     - minor
+     - ``rst_n`` also resets the neighbours' ends of the streams.
+     - ``reset_main``
+   * - 18
+     - A host write between a segment's state read and its in-flight mark is
+       overwritten by the write-back.
+     - minor
+     - A terminal is in flight from pairing to write-back.
+     - ``host``
+   * - 19
+     - One-cycle events between the clocks are lost or doubled.
+     - serious
+     - Main-domain events are counted in the main domain, and host strobes act in
+       the one cycle that ``axil_phase`` marks.
+     - ``errors`` (exact counters), ``host`` (clear acts once)
+   * - 20
+     - A scan chain from the main branch into the divided branch needs about 110
+       ps of hold fixing.
+     - minor
+     - Chains pass between the branches through a lockup latch.
+     - \-
+   * - 21
+     - After scan the registers and memories hold arbitrary values.
+     - minor
+     - Both resets and a reload of the configuration and state table after scan.
+     - \-
+   * - 22
+     - A combinational port-to-port path cannot meet the budgets.
+     - minor
+     - Every port is registered.
+     - ``signoff run --early`` in CI
+   * - 23
+     - The stock clock tree misses 350 ps and 420 ps of insertion.
+     - serious
+     - The tree is built at SS with M5 wires, at most one gate level, and
+       ``clk_div2`` balanced to ``clk``.
+     - \-
+   * - 24
+     - SRAMs clocked late multiply the hold buffers and break the skew limit.
+     - serious
+     - SRAM clock pins join the register tree after it is built.
+     - \-
+   * - 25
+     - The grid is open between M6 and M8, and the drop reaches 3.9%.
+     - serious
+     - M7 straps join M6 to M8, and M9 straps are at most 20 um apart.
+     - \-
+   * - 26
+     - Synthesis with SLVT puts 23% of a multiplier on SLVT.
+     - minor
+     - Synthesis gets no SLVT cells.
+     - SLVT share script on the placed database
+   * - 27
+     - Three lanes need more than 32 scan chains.
+     - minor
+     - Three lanes need more scan ports and a new review.
+     - synthesis count (``runs/``)
+   * - 28
+     - With the divider held while both resets are asserted, releasing both
+       together leaves the AXI4-Lite registers without a single ``clk_div2``
+       edge in reset, so they start unknown.
+     - serious
+     - The divider gate is also open while the AXI4-Lite domain is in reset, so
+       ``clk_div2`` pulses on every ``clk`` edge then. Only ``phase_q`` stops
+       while both resets are asserted.
+     - ``reset_axil``, bench start-up in every run
+   * - 29
+     - The testbench cannot see a bank read or a codeword write, so it cannot
+       measure the segment and pilot latencies from the ports.
+     - minor
+     - The block measures both in ``SEGMENT_CYCLES_MAX`` and
+       ``PILOT_CYCLES_MAX``, which the testbench reads over AXI4-Lite.
+     - ``workload``
