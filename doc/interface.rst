@@ -118,8 +118,8 @@ the AXI4-Lite master on ``clk`` and let it act only in cycles where
 
 While the AXI4-Lite domain is in reset, ``clk_div2`` pulses on every ``clk``
 edge, so that its registers take their reset values, and ``axil_phase`` keeps
-toggling. ``axil_phase`` and ``clk_div2`` stop only while both resets are
-asserted, with ``axil_phase`` low.
+toggling. Only while both resets are asserted does ``axil_phase`` stop, low,
+and ``clk_div2`` then pulses on every ``clk`` edge.
 
 Samples
 -------
@@ -457,7 +457,7 @@ Resets
    * - Reset
      - What it does
    * - ``rst_n`` alone
-     - Two ``clk`` cycles after it is asserted, the main domain is in reset.
+     - From the third ``clk`` edge after it is asserted, the main domain is in reset.
        ``s_axis_smp_tready`` and ``s_axis_dsc_tready`` are low and
        ``m_axis_cw_tvalid`` is low. Queued segments, descriptors and codewords
        are discarded, every codeword slot becomes empty, the counters clear and
@@ -466,7 +466,7 @@ Resets
        ``clk_div2`` and ``axil_phase`` keep running. After release, the ingress
        drops beats up to and including the next ``tlast``.
    * - ``s_axil_aresetn`` alone
-     - Two ``clk`` cycles after it is asserted, ``awready``, ``wready``,
+     - From the third ``clk`` edge after it is asserted, ``awready``, ``wready``,
        ``arready``, ``bvalid`` and ``rvalid`` are low and the configuration
        registers return to their reset values. An outstanding response is
        dropped. The main domain runs on.
@@ -475,7 +475,8 @@ Resets
        eight ``clk`` cycles.
 
 Each reset is sampled on ``clk`` through its own two-register synchronizer, so
-``clk`` must run while it is asserted. A transfer in the first cycle after a
+``clk`` must run while it is asserted. Hold a reset for at least four ``clk``
+cycles, so that the AXI4-Lite side sees a main reset at a ``clk_div2`` edge. A transfer in the first cycle after a
 reset ends is accepted as in any other cycle.
 
 After scan shift the register contents and the memories are arbitrary. Assert
