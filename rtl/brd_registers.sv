@@ -27,7 +27,7 @@ module brd_registers (
     output logic         s_axil_rvalid,
     input  logic         s_axil_rready,
 
-    output logic [7:0]   \config ,
+    output logic [7:0]   config_word,
 
     // Status and counters
     input  logic [31:0]  status_word,
@@ -251,7 +251,7 @@ module brd_registers (
     always_comb begin
         case (read_address_q)
             ADDR_ID:              read_value = BLOCK_ID;
-            ADDR_CONFIG:          read_value = {24'd0, \config };
+            ADDR_CONFIG:          read_value = {24'd0, config_word};
             ADDR_STATUS:          read_value = status_word;
             ADDR_COUNT_SEG_TAG:   read_value = {16'd0, count_seg_tag};
             ADDR_COUNT_DSC_TAG:   read_value = {16'd0, count_dsc_tag};
@@ -295,7 +295,7 @@ module brd_registers (
     assign s_axil_rdata = rdata_q;
     assign s_axil_rresp = 2'b00;
 
-    assign \config  = {1'b0, freq_shift_q, 2'b00, phase_track_q, freq_track_q};
+    assign config_word = {1'b0, freq_shift_q, 2'b00, phase_track_q, freq_track_q};
     assign clear_request = clear_request_q;
     assign clear_bits = clear_bits_q;
     assign host_request = host_request_q;
