@@ -98,8 +98,6 @@ module brd_lane #(
     logic [7:0]         seg_gain;
 
     // Pipeline
-    logic pipe_clk;
-    logic pipe_enable;
     logic pipeline_busy;
 
     logic               derot_valid;
@@ -254,21 +252,15 @@ module brd_lane #(
     assign seg_rate = seg_entry_q[51:44];
     assign seg_gain = seg_entry_q[59:52];
 
-    // Gate the pipeline while the lane is idle
+    // Track pipeline activity
+    // The pipeline runs on the ungated clock. With a clock gate here the bench failed in the
+    // two-state simulator, where the gated registers took their inputs' new values.
     assign pipeline_busy = reading_q | read_valid_q | word_valid_q | nco_busy | farrow_busy | pilot_busy
                          | rotator_busy | demapper_busy;
-    assign pipe_enable = main_reset | start_fire | pipeline_busy;
-
-    brd_clock_gate u_pipe_gate (
-        .clk       (clk),
-        .enable    (pipe_enable),
-        .scan_en   (scan_en),
-        .gated_clk (pipe_clk)
-    );
 
     // Derotate
     brd_nco u_nco (
-        .clk          (pipe_clk),
+        .clk          (clk),
         .main_reset   (main_reset),
         .start        (start_fire),
         .start_phase  (start_entry[33:18]),
@@ -286,7 +278,7 @@ module brd_lane #(
 
     // Interpolate
     brd_farrow u_farrow (
-        .clk          (pipe_clk),
+        .clk          (clk),
         .main_reset   (main_reset),
         .tau          (seg_tau),
         .rate         (seg_rate),
@@ -303,7 +295,7 @@ module brd_lane #(
 
     // Estimate the pilot phase
     brd_pilot u_pilot (
-        .clk           (pipe_clk),
+        .clk           (clk),
         .main_reset    (main_reset),
         .symbol_valid  (symbol_valid),
         .symbol_pilot  (symbol_pilot),
@@ -318,7 +310,7 @@ module brd_lane #(
 
     // Rotate the data symbols
     brd_rotator u_rotator (
-        .clk           (pipe_clk),
+        .clk           (clk),
         .main_reset    (main_reset),
         .data_valid    (symbol_valid & ~symbol_pilot),
         .data_i        (symbol_i),
@@ -336,7 +328,7 @@ module brd_lane #(
     // Take the demapper and combiner fields with theta
     // The next segment's start may already have replaced the segment registers by the time the
     // last LLRs leave, so these copies carry the fields to the end of the segment.
-    always_ff @(posedge pipe_clk) begin
+    always_ff @(posedge clk) begin
         if (main_reset) begin
             demap_modulation_q <= 1'b0;
             demap_gain_q <= '0;
@@ -354,7 +346,7 @@ module brd_lane #(
 
     // Demap
     brd_demapper u_demapper (
-        .clk           (pipe_clk),
+        .clk           (clk),
         .main_reset    (main_reset),
         .modulation    (demap_modulation_q),
         .gain          (demap_gain_q),
