@@ -56,7 +56,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_main",
+      "+test=reset_axil",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=ordering",
+      "+test=bypass",
+      "+test=host",
+      "+test=edges",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
