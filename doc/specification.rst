@@ -152,7 +152,8 @@ queued reads end first and keeps two lanes half a segment apart.
 
 A segment is complete when its last word has been written. It then joins the
 queue of complete segments, in arrival order, with its lane, slot and tag.
-Framing errors free the slot at once.
+A segment discarded for framing or at pairing frees its slot and its backlog in
+the next cycle.
 
 Pairing and the segment table
 -----------------------------
@@ -165,16 +166,19 @@ in place of those bits.
 A paired segment gets an entry in its lane's segment table, a queue of four
 entries in pairing order. Pairing waits while that queue is full. An entry holds
 the descriptor's fields, a pairing sequence number, the first and last LLR
-position, the start word ``offset / 42`` and field ``offset mod 42``, a
-``drain_wait`` count, and three flags: started, state written back, and
-combined. An entry leaves the table when it is both written back and combined.
-A segment is older than another when its sequence number is, modulo 256.
+position, a ``drain_wait`` count, and three flags: started, state written back,
+and combined. An entry leaves the table when it is both written back and
+combined. A segment is older than another when its sequence number is, modulo
+256. So that this order holds, pairing also waits while the next sequence number
+is 126 or more ahead of the oldest entry in any table, which can happen only
+while a drain is held up by the decoder pool.
 
 A codeword is closed by a paired descriptor with ``last`` set, or a discarded
 one. Closing pushes the slot and terminal onto the closing queue (eight entries,
 pairing waits while it is full) and adds one to the slot's count of pending
 closes. A new entry's ``drain_wait`` is the slot's count of pending closes just
-before its own pairing.
+before its own pairing, less one if a drain of that slot ends in the same
+cycle.
 
 The oldest entry of each lane that has not started may start when:
 
@@ -185,7 +189,8 @@ The oldest entry of each lane that has not started may start when:
 
 The scheduler then reads the terminal's state entry (lanes in order, lower lane
 first) and, two cycles later, loads the lane's start register with the entry,
-the segment's fields and ``CONFIG``. The lane takes it at its next read cycle
+the segment's fields, its start word ``offset / 42`` and field ``offset mod 42``
+(computed while the read is under way), and ``CONFIG``. The lane takes it at its next read cycle
 after its current segment's last word. When a drain of slot ``s`` ends, every
 entry of slot ``s`` with a non-zero ``drain_wait`` counts down by one, and so
 does the slot's count of pending closes.
@@ -208,7 +213,8 @@ State table port
 A host write checks the in-flight terminals in the cycle in which it writes the
 macro. An entry counts as in flight from the cycle after its pairing. A write
 issued in cycle ``t`` is seen by a read issued in cycle ``t+1``, and the
-scheduler clears an entry's written-back flag in the cycle of the write.
+scheduler sets an entry's written-back flag in the cycle of the write, so that
+the terminal is no longer in flight from the next cycle.
 
 Lane datapath
 -------------
@@ -279,8 +285,9 @@ Then for ``i = 0`` to 13, with ``h(v) = v`` for ``i = 0`` and
 - else: ``x, y = x - h(y), y + h(x)`` and ``theta -= A_i``.
 
 ``A_i = floor(65536 atan(2^-i) / (2 pi) + 0.5)``, which gives 8192, 4836, 2555,
-1297, 651, 326, 163, 81, 41, 20, 10, 5, 3 and 1. Each iteration is one pipeline
-stage.
+1297, 651, 326, 163, 81, 41, 20, 10, 5, 3 and 1. Each iteration takes one
+cycle in one set of registers. A lane's next pilot block comes 512 cycles later,
+so the CORDIC is never shared.
 
 Rotator
 ~~~~~~~
@@ -289,7 +296,8 @@ Data symbols 32 to 255 wait in a 16-entry queue until ``theta`` is known, and
 then leave it at one a cycle, twice the rate at which they arrive. The rotator
 uses the table entry ``a = ((theta + 32) >> 6) mod 1024`` and the derotator's
 formula, with ``z`` in place of ``x``. The queue drains within the segment, so
-the wait adds nothing to the segment's latency.
+the wait adds nothing to the segment's latency. At most nine entries are in use
+for any timing phase and rate.
 
 Demapper
 ~~~~~~~~
@@ -418,8 +426,11 @@ so ``z_255 <= s + 521``. The queue is empty by then (it drains at one a cycle fr
 ``z_31 + 17``, well before the segment's end), so ``q_255 = z_255 + 1`` and
 ``r_255 <= s + 524``. The LLRs are ready in ``s + 529``, the word is pending in
 ``s + 530``, and the read position comes within ``F - 1 = 5`` cycles, so
-``c <= s + 535`` and the last write is in ``s + 538`` at the latest. Counting
-both ends, the segment takes at most 539 cycles, within the 544 allowed.
+``c <= s + 535`` and the last write is in ``s + 538``. The lane has one pending
+register, so a last word that follows a full word within ``F + 2`` cycles waits
+one more frame in staging, and the last write can come as late as ``s + 543``.
+Counting both ends, the segment takes at most 544 cycles with two lanes, within
+the 544 allowed. With three lanes (``F = 8``) the bound is 548.
 
 ``SEGMENT_CYCLES_MAX`` counts from ``s`` to the last write, both included, and
 ``PILOT_CYCLES_MAX`` from ``z_31`` to ``r_32``.
