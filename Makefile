@@ -1,0 +1,58 @@
+# Snohomish-BRD build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SIGNOFF_CONFIG := signoff/snohomish_brd.toml
+SIGNOFF_OUT := build/signoff
+FLOW_WORK ?= build/flow
+PLACED := $(FLOW_WORK)/results/asap7/snohomish_brd/base/3_place
+PLACED_NETLIST := $(PLACED).v
+export PLACED_NETLIST
+
+include tools/flow.mk
+include tools/pnr.mk
+
+.PHONY: ci model-test cases cases-check lint bench function early check-place signoff-function
+
+# Check the reference model
+model-test:
+	python3 model/test_brd_model.py
+
+# Regenerate the bench cases from the model
+cases:
+	python3 tests/gen_cases.py
+
+# Check that the committed cases are what the generator writes
+cases-check:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	cp -r tests build/cases-check/
+	cp -r model build/cases-check/
+	cd build/cases-check && python3 tests/gen_cases.py > gen.log
+	diff -r tests/cases build/cases-check/tests/cases
+	@echo "cases-check: the committed cases equal the generator's output"
+
+# Lint the RTL
+lint:
+	bash scripts/lint.sh
+
+# Run the bench locally in the two-state simulator
+bench:
+	bash scripts/run_bench.sh
+
+# Sign off the function: lock, design, bench and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/function
+
+# Hold the placed design's constraints and taps to the limits
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(SIGNOFF_OUT)/early
+
+# Hold the placed design to the floorplan and scan targets
+check-place: place
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(PLACED).def
+
+# Everything that CI runs
+ci: model-test cases-check lint function synth place eqcheck early check-place
+	@echo "ci: every step passed"
