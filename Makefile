@@ -13,7 +13,7 @@ export PLACED_NETLIST
 include tools/flow.mk
 include tools/pnr.mk
 
-.PHONY: ci model-test cases cases-check lint bench function early check-place signoff-function
+.PHONY: ci model-test cases cases-check lint bench function early check-place check-supply
 
 # Check the reference model
 model-test:
@@ -53,6 +53,10 @@ early: place
 check-place: place
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(PLACED).def
 
+# Check that every supply pin is on the grid's nets
+check-supply: place
+	CHECK_LEFS="$(ASAP7_LEFS)" CHECK_DEF=$(PLACED).def openroad -exit -no_init scripts/check_supply.tcl
+
 # Everything that CI runs
-ci: model-test cases-check lint function synth place eqcheck early check-place
+ci: model-test cases-check lint function synth place eqcheck early check-place check-supply
 	@echo "ci: every step passed"

@@ -386,3 +386,6 @@ foreach item $items {
   }
 }
 puts "Scan stitch: scan enable reaches $sink_count pins through $tree_buffers buffers in $level levels from [$root getName], [llength $old_cells] placement cells replaced"
+
+# Connect the new buffers' supply pins
+global_connect
