@@ -199,3 +199,12 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - The block measures both in ``SEGMENT_CYCLES_MAX`` and
        ``PILOT_CYCLES_MAX``, which the testbench reads over AXI4-Lite.
      - ``workload``
+   * - 30
+     - The first synthesis counts about 25,000 cells a lane and 15,000 for the rest, so the
+       sizing rule (cells plus 7,000 nearest 50,000) picks one lane, which reads one sample a
+       cycle and has five macros.
+     - serious
+     - Two lanes are kept, for the specification's two samples a cycle and the seven macros.
+       The block is about 72,000 placed cells, 44% over the estimate and within the 100,000
+       ceiling.
+     - ``runs/r01_lane_count.rst``, ``workload``

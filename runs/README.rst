@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. The
+record named in the last column gives the paths, the diagnosis and what followed. Slack is
+at the SS corner in ``func`` with 5% OCV and 27 ps setup uncertainty, from the placed
+database with estimated wires and ideal clocks unless the record says otherwise. Hold is at
+the FF corner with ideal clocks. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - r01
+     - ``8975f09``
+     - synthesis, 1, 2 and 3 lanes
+     - see record
+     - see record
+     - \-
+     - \-
+     - \-
+     - 5,471 / 8,869 / see record
+     - ``r01_lane_count.rst``
+   * - r02
+     - ``6156203``
+     - bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r02_bench_and_mutants.rst``
+   * - r03
+     - ``58cd240``
+     - detailed placement (CI run)
+     - -14.3
+     - -137.7
+     - -9.2
+     - none (global route estimate)
+     - \-
+     - 10,014 (55% with macros)
+     - ``r03_first_placement.rst``
