@@ -1,0 +1,81 @@
+# Snohomish-BRD
+
+Snohomish-BRD is the burst reassembly demodulator of the MF-TDMA gateway. It takes carrier
+samples from one channelizer output at two samples a cycle, demodulates each 512-sample segment
+in one of two lanes (derotator, Farrow interpolator, pilot phase estimate, max-log QPSK/8PSK
+demapper), adds the 6-bit LLRs into codewords and streams them to the shared decoder pool. It is
+one flat ASAP7 block at 1.125 GHz with seven SRAM macros, hardened once and instantiated eight
+times on the gateway die.
+
+![Placed layout](doc/images/placed.png)
+
+The picture is the placed design of run r03 (`make layout-image`, reduced). The macros form one
+row: four sample banks in facing pairs at the west, the state table in the middle and the two
+codeword memories at the east. Lane 0 lies north of the row and lane 1 south of it.
+
+## Status
+
+This is the trial netlist: the full RTL at its final size, its testbench and reference model,
+constraints by mode, and the layout flow through detailed placement. The clock tree, routing,
+GDS and the full sign-off come next, so the block is **not signed off**.
+
+| Target | Limit | Measured | Commit, run |
+| --- | --- | --- | --- |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | -14.3 ps WNS after placement, ideal clocks | `58cd240`, r03 |
+| Hold at FF | slack >= 0 | -9.2 ps before hold repair, ideal clocks | `58cd240`, r03 |
+| Samples a cycle, sustained | >= 2.0 | 2.0 | `6156203`, r02 |
+| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | `6156203`, r02 |
+| Pilot end to first corrected data symbol | <= 28 cycles | 19 | `6156203`, r02 |
+| Placed cells | about 50,000 | 67,928 (see r01) | `58cd240`, r03 |
+| Starting utilization, aspect | 52%, about 1.6:1 | 52.0%, 1.600:1 (core 252.3 x 157.7 um) | `58cd240`, r03 |
+| SLVT share | <= 28% of cells | 5.8% | `58cd240`, r03 |
+| Scan chains | 32, <= 500 flops each | 32, 183 to 346 flops | `58cd240`, r03 |
+| Clock insertion, skew | 350 / 420 ps, 80 ps | not built yet | |
+| Static IR drop | <= 3% a rail | not run yet | |
+
+The run records are in [runs/](runs/README.rst).
+
+## Documents
+
+- [Specification](doc/specification.rst): arithmetic, units, the cycle table, clocks and floorplan
+- [Interface](doc/interface.rst): ports, formats, registers, resets and what you see at each
+- [Design review](doc/design_review.rst): the findings on the plan and the runs that cover them
+- [Tools](tools/README.rst): the tools that run each step, and their versions
+
+## Building and testing
+
+The project needs the machine's EDA tools: the sign-off command `signoff`, the synthesis,
+layout, simulation and equivalence tools named in [tools/](tools/README.rst), OpenROAD, Yosys,
+Verilator, KLayout and the OpenROAD flow scripts with the asap7 platform (`FLOW_HOME`, default
+`/opt/orfs/flow`). `scripts/install.sh` installs the Debian packages that the scripts call and
+fails if a tool is missing.
+
+The test command is:
+
+    make ci
+
+It runs the reference model's self-check, checks that the committed bench cases equal the
+generator's output, lints the RTL, runs `signoff run --only lock,design,bench,mutants`,
+synthesizes, runs the layout flow through detailed placement, proves the placed netlist equal to
+the RTL, runs `signoff run --early` on the placed DEF, and checks the placed design against the
+floorplan, scan and supply rules. `.ci/run` calls it. It takes about 16 minutes.
+
+Other targets: `make bench` runs the ten bench runs in the two-state simulator, `make synth`,
+`make place` and `make layout-image` run single stages, and `make cases` regenerates the bench
+cases from the model. Stages are redone only when the content of their inputs changes. Build
+results go to `build/`.
+
+## Layout of the repository
+
+| Folder | Content |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` lists them in order |
+| `tb/` | the top-level testbench, and simulation models of the memories and the clock gate |
+| `model/` | the bit-exact reference model and its self-check |
+| `tests/` | the case generator and the cases it writes |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `flow/` | layout flow settings and scripts: floorplan, macros, pins, grid, scan, slices |
+| `scripts/` | lint, bench runner and the project's own checks |
+| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `tools/` | the synthesis script and the make includes that call the EDA tools |
+| `runs/` | the table of runs and a record of each run that decided something |
