@@ -13,7 +13,7 @@ export PLACED_NETLIST
 include tools/flow.mk
 include tools/pnr.mk
 
-.PHONY: ci model-test cases cases-check lint bench function early check-place check-supply
+.PHONY: ci model-test cases cases-check lint bench function early check-place check-supply check-slvt
 
 # Check the reference model
 model-test:
@@ -57,6 +57,12 @@ check-place: place
 check-supply: place
 	CHECK_LEFS="$(ASAP7_LEFS)" CHECK_DEF=$(PLACED).def openroad -exit -no_init scripts/check_supply.tcl
 
+# Hold the SLVT share to the limit
+check-slvt: place
+	@printf '%s\n' $(foreach lef,$(ASAP7_LEFS),'read_lef $(lef)') 'read_def $(PLACED).def' \
+	  'source scripts/slvt_share.tcl' > build/check_slvt.tcl
+	openroad -exit -no_init build/check_slvt.tcl
+
 # Everything that CI runs
-ci: model-test cases-check lint function synth place eqcheck early check-place check-supply
+ci: model-test cases-check lint function synth place eqcheck early check-place check-supply check-slvt
 	@echo "ci: every step passed"
