@@ -23,6 +23,7 @@ COUNT = {QPSK: 448, PSK8: 672}
 CONFIG_DEFAULT = model.CONFIG_RESET
 NO_CONFIG = 0xFFFFFFFF
 COUNTER_NAMES = ("seg_tag", "dsc_tag", "frame", "dsc_error", "segments", "codewords")
+PILOT_CYCLES = 19
 
 ROLLOFF = 0.35
 SPAN = 6
@@ -97,6 +98,27 @@ class Channel:
         return result
 
 
+# Fewest cycles from a segment's first bank read s to its last codeword write, both counted. By the
+# cycle table, symbol 255 leaves the interpolator in s + n + 10, with n the sample that completes it,
+# and its LLRs reach the codeword write at least 12 cycles later.
+def segment_floor(entry):
+    fields = model.entry_fields(entry)
+    base = (fields["tau"] + (model.SYMBOLS - 1) * (2048 - fields["rate"])) >> 10
+    return min(base + 2, model.SAMPLES - 1) + 23
+
+
+class MonitorModel(model.BrdModel):
+    """Reference model that also notes each demodulated segment's latency floor."""
+
+    def __init__(self):
+        super().__init__()
+        self.floors = []
+
+    def process(self, samples, fields):
+        self.floors.append(segment_floor(self.state_table[fields["terminal"]]))
+        super().process(samples, fields)
+
+
 class Phase:
     def __init__(self, config=NO_CONFIG, in_step=False):
         self.config = config
@@ -111,6 +133,9 @@ class Phase:
         self.prefix = False
         self.alternate = []
         self.race = []
+        self.floors = []
+        self.monitors = (0, 0)
+        self.no_wait = False
 
 
 class Case:
@@ -190,7 +215,7 @@ class Case:
 
     # expected results of every phase from one model
     def evaluate(self, brd=None, finals=None):
-        brd = brd or model.BrdModel()
+        brd = brd or MonitorModel()
         totals = []
         loaded = set()
         for phase in self.phases:
@@ -202,12 +227,15 @@ class Case:
             if phase.config != NO_CONFIG:
                 brd.config = phase.config
             beats = [(tdata, tuser, tlast) for _, tdata, tuser, tlast in phase.beats]
+            brd.floors = []
             result = brd.run(beats, [value for _, value in phase.descriptors], phase.in_step)
+            phase.floors = brd.floors
             phase.expected = result["beats"]
             totals.append(dict(result["counters"]))
             terminals = [t for t in finals if t in loaded] if finals is not None else sorted(loaded)
             phase.final = [(t, result["state_table"][t], result["state_table"][t]) for t in terminals]
         self.apply_clears(totals)
+        self.apply_monitors()
         return brd
 
     # counters as the block shows them after each phase's clear mask
@@ -218,6 +246,24 @@ class Case:
             for bit, name in enumerate(COUNTER_NAMES):
                 if phase.clear >> bit & 1:
                     base[name] = total[name]
+
+    # SEGMENT_CYCLES_MAX floor and PILOT_CYCLES_MAX after each phase, zero where no segment was
+    # demodulated since rst_n or the clear
+    def apply_monitors(self):
+        floor = 0
+        pilot = 0
+        for number, phase in enumerate(self.phases):
+            if number > 0 and not phase.in_step:
+                floor = 0
+                pilot = 0
+            if phase.floors:
+                floor = max(floor, max(phase.floors))
+                pilot = PILOT_CYCLES
+            phase.monitors = (floor, pilot)
+            if phase.clear >> 6 & 1:
+                floor = 0
+            if phase.clear >> 7 & 1:
+                pilot = 0
 
     # Allow twice the stimulus time, plus drains and host work for each phase.
     def watchdog(self):
@@ -238,7 +284,7 @@ class Case:
         header += [(0, "spare")] * 8
         for number, phase in enumerate(self.phases):
             flags = ((1 if phase.counters is not None else 0) | (2 if phase.prefix else 0)
-                     | (4 if phase.race else 0))
+                     | (4 if phase.race else 0) | (8 if phase.no_wait else 0))
             header += [(len(phase.beats), f"phase {number} beats"),
                        (len(phase.descriptors), f"phase {number} descriptors"),
                        (len(phase.table), f"phase {number} table entries"),
@@ -249,6 +295,9 @@ class Case:
                        (flags, f"phase {number} flags")]
         for number, phase in enumerate(self.phases):
             header.append((len(phase.race), f"phase {number} table races"))
+        for number, phase in enumerate(self.phases):
+            header += [(phase.monitors[0], f"phase {number} SEGMENT_CYCLES_MAX floor"),
+                       (phase.monitors[1], f"phase {number} PILOT_CYCLES_MAX")]
         write_hex(folder, "header.hex", [f"{value:08x} // {text}" for value, text in header])
 
         for number, phase in enumerate(self.phases):
@@ -354,7 +403,7 @@ def build_workload(seed):
     case = Case("workload", seed)
     case.tag_index = 2 * 240
     case.carriers = (0x5A, 0xC3)
-    case.phase(CONFIG_DEFAULT)
+    case.phase(CONFIG_DEFAULT).no_wait = True
     case.channel(0)
     streams = [[QPSK, PSK8, QPSK, PSK8], [PSK8, QPSK, PSK8, QPSK], [QPSK, QPSK, PSK8, PSK8]]
     terminals = case.rng.sample(range(1, 256), 12)
@@ -568,36 +617,73 @@ def build_ordering(seed):
     tag = case.segment(51, PSK8)
     case.descriptor(tag, 51, PSK8, 7, 1, 2016)
 
+    # C, D, E and F again, with E and F above the range of a descriptor G queued behind F. The
+    # interlock must compare E with F by their own ranges, whatever waits at the head of the
+    # descriptor queue. E comes once D has begun its reads, so that F goes to D's lane and could start
+    # ahead of E. The repeats move E and F through the places of both lanes' segment tables.
+    closers = [43]
+    for block in range(6):
+        first, held, closer, spare = range(52 + 4 * block, 56 + 4 * block)
+        for terminal in (first, held, closer, spare):
+            case.channel(terminal, gain=case.rng.randint(150, 230), tau=case.rng.randrange(200),
+                         rate=case.rng.randrange(40))
+        cw_slot, other_slot, spare_slot = block % 8, (block + 3) % 8, (block + 5) % 8
+        tag = case.segment(first, QPSK, gap=idle)
+        case.descriptor(tag, first, QPSK, cw_slot, 0, 896)
+        tag = case.segment(held, QPSK, gap=idle)
+        case.descriptor(tag, held, QPSK, other_slot, 1, 0)
+        tag = case.segment(held, QPSK, gap=40)
+        case.descriptor(tag, held, QPSK, cw_slot, 0, 896)
+        tag = case.segment(closer, PSK8)
+        case.descriptor(tag, closer, PSK8, cw_slot, 1, 1122)
+        tag = case.segment(spare, QPSK, gap=idle)
+        case.descriptor(tag, spare, QPSK, spare_slot, 1, 0)
+        closers.append(closer)
+
     case.evaluate()
-    check_order_sensitive(case)
+    check_order_sensitive(case, closers)
     return case
 
 
-# The overlap scenario must give another codeword if E and F were added in the wrong order.
+# Each overlap chain must give another codeword if E and F were added in the wrong order.
 class RecordingModel(model.BrdModel):
     def __init__(self):
         super().__init__()
-        self.contributions = []
+        self.open = {}
+        self.codewords = []
 
     def combine(self, slot, offset, llrs):
-        self.contributions.append((slot, offset, list(llrs)))
+        self.open.setdefault(slot, []).append((offset, list(llrs)))
         super().combine(slot, offset, llrs)
 
+    def close(self, fields):
+        self.codewords.append((fields["terminal"], self.open.pop(fields["cw_slot"], [])))
+        super().close(fields)
 
-def check_order_sensitive(case):
+
+def check_order_sensitive(case, closers):
     phase = case.phases[0]
     brd = RecordingModel()
     for terminal, entry in phase.table:
         brd.state_table[terminal] = entry
     brd.run([(tdata, tuser, tlast) for _, tdata, tuser, tlast in phase.beats],
             [value for _, value in phase.descriptors])
-    slot3 = [(offset, llrs) for slot, offset, llrs in brd.contributions if slot == 3]
-    in_order = accumulate(slot3)
-    swapped = accumulate([slot3[0], slot3[2], slot3[1]])
-    differ = sum(1 for a, b in zip(in_order, swapped) if a != b)
-    if differ == 0:
-        raise ValueError("ordering run: E and F give the same codeword in either order")
-    print(f"  ordering: {differ} LLR positions of slot 3 depend on the order of E and F")
+    counts = []
+    for terminal, contributions in brd.codewords:
+        if terminal not in closers:
+            continue
+        if len(contributions) != 3:
+            raise ValueError(f"ordering run: codeword of terminal {terminal} has {len(contributions)} segments")
+        first, earlier, later = contributions
+        in_order = accumulate([first, earlier, later])
+        swapped = accumulate([first, later, earlier])
+        differ = sum(1 for a, b in zip(in_order, swapped) if a != b)
+        if differ == 0:
+            raise ValueError(f"ordering run: E and F of terminal {terminal} give one codeword in either order")
+        counts.append(differ)
+    if len(counts) != len(closers):
+        raise ValueError("ordering run: an overlap chain did not close its codeword")
+    print(f"  ordering: {', '.join(map(str, counts))} LLR positions depend on the order of E and F")
 
 
 def accumulate(contributions):
@@ -663,8 +749,47 @@ def build_edges(seed):
         tag = case.segment(terminal, modulation, zero=(index == 7),
                            clip_scale=3.5 if terminal == 84 else 1.0)
         case.descriptor(tag, terminal, modulation, cw_slot, last, offset)
+
+    # Symbol 0 half a sample in, after a large first sample, so that its clamped tap y[-1] = y[0]
+    # moves the pilot phase. Pilot 0 lies at -135 degrees, and the fill turns the correlation only
+    # with a first sample off that axis.
+    for terminal, first, offset, last in ((92, (22000, 3000), 0, 0), (93, (-14000, 14000), 448, 1)):
+        channel = case.channel(terminal, tau=512, rate=rng.randrange(256), gain=200)
+        tag = case.next_tag()
+        samples = channel.samples(QPSK)
+        samples[0] = first_sample_for(channel.entry, *first)
+        for tdata, tuser, tlast in model.beats_from_samples(samples, *tag):
+            case.current.beats.append((0, tdata, tuser, tlast))
+        case.descriptor(tag, terminal, QPSK, 6, last, offset)
+        check_fill_visible(samples, channel.entry)
     case.evaluate()
     return case
+
+
+# Received sample whose derotation by the entry's phase is close to (yi, yq)
+def first_sample_for(entry, yi, yq):
+    address = ((model.entry_fields(entry)["phase"] * 256 + (1 << 13)) >> 14) % 1024
+    cos, sin = model.sincos(address)
+    sample = (model.saturate(model.narrow(yi * cos - yq * sin, 13), 16),
+              model.saturate(model.narrow(yq * cos + yi * sin, 13), 16))
+    derotated = model.rotate_sample(*sample, address)
+    if abs(derotated[0] - yi) > 8 or abs(derotated[1] - yq) > 8:
+        raise ValueError(f"edges: first sample derotates to {derotated}")
+    return sample
+
+
+# The pilot phase must differ if the window were filled with zero in place of y[0].
+def check_fill_visible(samples, entry):
+    fields = model.entry_fields(entry)
+    y, _ = model.derotate(samples, entry)
+    z = model.interpolate(y, fields["tau"], fields["rate"])
+    mu = fields["tau"]
+    zero_fill = tuple(model.farrow(0, y[0][part], y[1][part], y[2][part], mu) for part in (0, 1))
+    theta = model.pilot_theta(z)
+    other = model.pilot_theta([zero_fill] + z[1:])
+    if theta == other:
+        raise ValueError("edges: the window fill does not change the pilot phase")
+    print(f"  edges: tau {fields['tau']}, pilot phase {theta} with y[-1] = y[0], {other} with zero")
 
 
 def build_reset_main(seed):
@@ -700,7 +825,7 @@ def build_reset_main(seed):
     for index, (terminal, modulation, cw_slot, offset) in enumerate(plan):
         tag = case.segment(terminal, modulation, gap=900 if index == 0 else 0)
         case.descriptor(tag, terminal, modulation, cw_slot, closing.get(index, 0), offset)
-    brd = model.BrdModel()
+    brd = MonitorModel()
     brd.config = config
     case.evaluate(brd, finals=terminals + [121])
     case.phases[0].counters = None
@@ -804,17 +929,37 @@ def build_host(seed):
         tag = case.segment(terminal, modulation, gap=300)
         case.descriptor(tag, terminal, modulation, index % 8, 1, 0)
         phase.race.append((case.beat_count() - 1, offset, terminal, fresh[terminal]))
-    case.evaluate(finals=terminals + [170] + racers)
+    phase.clear = 0xC0
+
+    # Phases 5 and 6: one segment each, after idle, so that each lane in turn is alone. Lanes
+    # alternate, since the next slot is taken as soon as a segment's first beat arrives. Symbol 255
+    # of each ends on sample 511, which makes the latency floor 534 cycles.
+    for terminal in (168, 169):
+        phase = case.phase(CONFIG_DEFAULT, in_step=True, sync=0)
+        phase.no_wait = True
+        phase.clear = 0xC0
+        case.channel(terminal, tau=1023, rate=0)
+        tag = case.segment(terminal, QPSK, gap=300)
+        case.descriptor(tag, terminal, QPSK, 5, 1, 448)
+    lone = [168, 169]
+    case.evaluate(finals=terminals + [170] + racers + lone)
 
     # The same traffic with every racing write taken before its pairing
     taken = Case("host", seed)
     taken.phases = [copy_phase(p) for p in case.phases]
-    taken.phases[-1].table = [(t, fresh.get(t, e)) for t, e in phase.table]
-    taken.evaluate(finals=terminals + [170] + racers)
-    phase.alternate = taken.phases[-1].expected
-    if len(phase.alternate) != len(phase.expected):
+    race = case.phases[4]
+    other = taken.phases[4]
+    other.table = [(t, fresh.get(t, e)) for t, e in race.table]
+    taken.evaluate(finals=terminals + [170] + racers + lone)
+    race.alternate = other.expected
+    if len(race.alternate) != len(race.expected):
         raise ValueError("host: the racing phase changes its codeword count")
-    phase.final = [(t, value, other[1]) for (t, value, _), other in zip(phase.final, taken.phases[-1].final)]
+    for mine, theirs in zip(case.phases[4:], taken.phases[4:]):
+        mine.final = [(t, value, alternate[1]) for (t, value, _), alternate in zip(mine.final, theirs.final)]
+
+    # Either entry of a racing terminal may be used, so the latency floor takes the lower one
+    race.floors = [min(mine, theirs) for mine, theirs in zip(race.floors, other.floors)]
+    case.apply_monitors()
     return case
 
 
