@@ -45,3 +45,39 @@ Survivors, each to get a better test:
 - 109: ``brd_ingress.sv:415``, the head bypass of the complete-segment queue.
 
 Not run here: coverage, gate-level simulation and every later check.
+
+Second mutant run
+-----------------
+
+At commit ``9cf0968`` the bench gained overlap chains whose order of addition shows in
+saturation, and exact checks of ``PILOT_CYCLES_MAX`` (19 in every run) and of
+``SEGMENT_CYCLES_MAX`` (a floor from the cycle table, and 544 where no segment waits), with
+their clears. The mutant run (``signoff run --only lock,design,bench,mutants``) then caught 28
+of 30 over all modules and 19 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Outcome
+   * - 104, entry range load
+     - caught by ``ordering``
+   * - 107, pilot wait measure
+     - caught by ``host``
+   * - 14, window fill at the first sample
+     - No output can show it. The mutated bit sits in window entry 3, which the next cycle
+       overwrites with entry 2's copy of the first sample before any symbol takes it as a
+       tap. An RTL copy with a constant fill in that entry passed all ten runs. The
+       ``edges`` run gained two segments that make the clamped tap visible in the pilot
+       phase, which a zero fill fails.
+   * - 27, lane 1 staging mask at reset
+     - No output can show it. A field marked written with zero data adds zero, and stored
+       fields lie within -31 to +31, so the saturating add leaves them unchanged. An RTL
+       copy with every mask bit reset to one passed all ten runs.
+   * - 110 (109 before), queue head bypass
+     - The mutant pairs a segment one cycle later. The specification does not fix the cycles
+       from a segment's last beat to its pairing, and the delay does not add up over
+       segments, so no check that the specification supports can see it.
+
+Weaknesses found on the way: window entry 3's fill in the interpolator is never used, and of
+the combiner's two staging resets (mask and data) one would do. Both stay as written.
