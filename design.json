@@ -65,7 +65,8 @@
       "+test=bypass",
       "+test=host",
       "+test=edges",
-      "+test=random"
+      "+test=random",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,7 @@ usage() {
     exit 2
 }
 
-ALL_RUNS="workload reset_main reset_axil backpressure errors ordering bypass host edges random"
+ALL_RUNS="workload reset_main reset_axil backpressure errors ordering bypass host edges random saturation"
 
 cd "$(dirname "$0")/.."
 

@@ -136,6 +136,7 @@ class Phase:
         self.floors = []
         self.monitors = (0, 0)
         self.no_wait = False
+        self.hold_pool = False
 
 
 class Case:
@@ -151,6 +152,7 @@ class Case:
         self.tag_index = 0
         self.carriers = (5, 17)
         self.channels = {}
+        self.extra_cycles = 0
 
     def phase(self, config=NO_CONFIG, in_step=False, sync=1):
         phase = Phase(config, in_step)
@@ -268,7 +270,7 @@ class Case:
     # Allow twice the stimulus time, plus drains and host work for each phase.
     def watchdog(self):
         cycles = sum(len(phase.beats) + sum(beat[0] for beat in phase.beats) for phase in self.phases)
-        return 2 * cycles + 30000 * len(self.phases) + 20000
+        return 2 * cycles + 30000 * len(self.phases) + 20000 + self.extra_cycles
 
     # files of the run
     def write(self):
@@ -284,7 +286,8 @@ class Case:
         header += [(0, "spare")] * 8
         for number, phase in enumerate(self.phases):
             flags = ((1 if phase.counters is not None else 0) | (2 if phase.prefix else 0)
-                     | (4 if phase.race else 0) | (8 if phase.no_wait else 0))
+                     | (4 if phase.race else 0) | (8 if phase.no_wait else 0)
+                     | (16 if phase.hold_pool else 0))
             header += [(len(phase.beats), f"phase {number} beats"),
                        (len(phase.descriptors), f"phase {number} descriptors"),
                        (len(phase.table), f"phase {number} table entries"),
@@ -428,6 +431,44 @@ def build_backpressure(seed):
     for index, offset in enumerate(offsets(QPSK)):
         tag = case.segment(terminal, QPSK)
         case.descriptor(tag, terminal, QPSK, 7, index == 5, offset)
+
+    # Phase 1: the decoder pool holds the drain of slot 0 while a second codeword of slot 0 waits
+    # for it in one lane. The other lane carries on until the pairing sequence is 126 ahead of the
+    # waiting segment, and pairing must then stop, which blocks the sample stream.
+    phase = case.phase(CONFIG_DEFAULT, in_step=True, sync=0)
+    phase.hold_pool = True
+    free = [t for t in range(256) if t not in case.channels]
+    drained, waiting, closer = free[0:3]
+    early = free[3:15]
+    late = free[15:19]
+    for terminal in [drained, waiting, closer] + early + late:
+        case.channel(terminal)
+
+    tag = case.segment(drained, PSK8)
+    case.descriptor(tag, drained, PSK8, 0, 1, 0)
+    tag = case.segment(waiting, QPSK)
+    case.descriptor(tag, waiting, QPSK, 0, 0, 0)
+
+    # The first segments after the waiting one may also queue behind it in its lane, so each has a
+    # terminal and an LLR range of its own and cannot hold up the other lane.
+    for index, terminal in enumerate(early):
+        cw_slot = 1 + index // 6
+        tag = case.segment(terminal, QPSK)
+        case.descriptor(tag, terminal, QPSK, cw_slot, index % 6 == 5, (index % 6) * COUNT[QPSK])
+
+    # The rest carry no signal, which keeps the files small, and add zeros into slot 3
+    fillers = 126
+    for index in range(fillers):
+        terminal = late[index % len(late)]
+        tag = case.segment(terminal, QPSK, zero=True)
+        case.descriptor(tag, terminal, QPSK, 3, 0, (index % 6) * COUNT[QPSK])
+    tag = case.segment(closer, PSK8)
+    case.descriptor(tag, closer, PSK8, 0, 1, 450)
+    tag = case.segment(late[0], QPSK, zero=True)
+    case.descriptor(tag, late[0], QPSK, 3, 1, 0)
+
+    # The waiting segment and 125 more are paired before pairing may stop
+    case.markers = [127 * model.BEATS, 0, 0]
     case.evaluate()
     return case
 
@@ -1043,6 +1084,33 @@ def build_random(seed):
     return case
 
 
+def build_saturation(seed):
+    case = Case("saturation", seed)
+
+    # Phase 0: a complete segment that no descriptor pairs, so that the bench's flood of older
+    # descriptors meets it at the head of the queue
+    case.phase(CONFIG_DEFAULT, sync=1)
+    case.channel(230)
+    held = case.segment(230, QPSK, tag=(200, 77))
+    case.markers = [held[0] | held[1] << 8, 0, 0]
+
+    # The bench floods 65537 framing errors at two cycles each between the phases
+    case.extra_cycles = 4 * 65537
+
+    # Phase 1: after the flood and a full clear, a descriptor with a reserved bit discards the held
+    # segment, and a few segments run with CONFIG at frequency tracking only and shift 3
+    phase = case.phase(0x31, in_step=True, sync=0)
+    case.descriptor(held, 230, QPSK, 2, 0, 0, reserved=1 << 10)
+    plan = [(231, QPSK, 2, 0, 0), (232, PSK8, 2, 450, 0), (230, PSK8, 2, 1122, 1), (231, QPSK, 5, 896, 1)]
+    for terminal in (231, 232):
+        case.channel(terminal)
+    for index, (terminal, modulation, cw_slot, offset, last) in enumerate(plan):
+        tag = case.segment(terminal, modulation, gap=200 if index == 0 else 0)
+        case.descriptor(tag, terminal, modulation, cw_slot, last, offset)
+    case.evaluate()
+    return case
+
+
 BUILDERS = {
     "workload": (build_workload, 11),
     "reset_main": (build_reset_main, 12),
@@ -1054,6 +1122,7 @@ BUILDERS = {
     "host": (build_host, 18),
     "edges": (build_edges, 19),
     "random": (build_random, 20),
+    "saturation": (build_saturation, 21),
 }
 
 
