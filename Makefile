@@ -12,6 +12,7 @@ export PLACED_NETLIST
 
 include tools/flow.mk
 include tools/pnr.mk
+-include tools/route.mk
 
 .PHONY: ci model-test cases cases-check lint bench function early check-place check-supply check-slvt
 
@@ -41,9 +42,9 @@ lint:
 bench:
 	bash scripts/run_bench.sh
 
-# Sign off the function: lock, design, bench and mutants
+# Sign off the function: lock, design, bench, coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
 
 # Hold the placed design's constraints and taps to the limits
 early: place
