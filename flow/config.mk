@@ -78,3 +78,12 @@ export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 export SCAN_BUFFER_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export DIVIDER_GATE_PATTERN = ^u_clocks\.u_div_gate\.
 
+# Lane slices
+# The slices go in before global placement (PRE_GLOBAL_PLACE_TCL), once the
+# macros, pins and scan flops are in, so that the placer fills around them.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/slices.tcl
+export LANE_SLICE_COLUMNS = $(PROJECT_DIR)/flow/lane_slices.tcl
+export LANE_SLICE_PLACEMENT = $(RESULTS_DIR)/lane_slices.txt
+
+# Clock tree, routing and finishing
+-include $(PROJECT_DIR)/flow/route.mk

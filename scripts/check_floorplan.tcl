@@ -405,6 +405,244 @@ proc check_design {} {
     report [expr {$rows == [dict size $chains] && [llength $mismatches] == 0}] "scan chain table" \
       "$rows rows in $::env(CHECK_SCAN_CHAINS)[expr {[llength $mismatches] ? ", differ on chains $mismatches" : ", equal to the traced chains"}]"
   }
+
+  # Check the lane slice columns
+  if {![info exists ::env(CHECK_SLICE_COLUMNS)] || $::env(CHECK_SLICE_COLUMNS) eq ""} {
+    return
+  }
+  puts "check_floorplan: reading $::env(CHECK_SLICE_COLUMNS)"
+  source $::env(CHECK_SLICE_COLUMNS)
+  set widths {}
+  set wrong {}
+  foreach column $lane_slice_columns {
+    lassign $column name fields width
+    set bits 0
+    foreach {pattern lsb msb} $fields {
+      incr bits [expr {$msb - $lsb + 1}]
+    }
+    lappend widths $width
+    if {$bits != $width || $width > 96} {
+      lappend wrong "$name lists $bits bits for width $width"
+    }
+  }
+  report [expr {[llength $widths] > 0 && [llength $wrong] == 0}] "slice column widths" \
+    "[llength $widths] columns of [tcl::mathfunc::min {*}$widths] to [tcl::mathfunc::max {*}$widths] bits, at most 96 allowed[expr {[llength $wrong] ? "; [join $wrong {; }]" : ""}]"
+
+  # Read the planned locations
+  puts "check_floorplan: reading $::env(CHECK_SLICE_PLACEMENT)"
+  set table [open $::env(CHECK_SLICE_PLACEMENT)]
+  set planned_pitch ""
+  set planned [dict create]
+  set unparsed {}
+  foreach line [split [read $table] "\n"] {
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    } elseif {[regexp {^pitch (\d+)$} $line -> value]} {
+      set planned_pitch $value
+    } elseif {[regexp {^column \S+ \d+ \d+$} $line]} {
+      continue
+    } elseif {[regexp {^register (\d+) (\S+) (\d+) (\S+) (\d+) (\d+) (\S+)$} $line -> lane column row name x y orient]} {
+      dict lappend planned "$lane $column" [list [regsub {\$.*$} $name {}] $x $y $orient]
+    } else {
+      lappend unparsed $line
+    }
+  }
+  close $table
+  set pitch_text missing
+  if {$planned_pitch ne ""} {
+    set pitch_text "[microns $planned_pitch] um"
+  }
+  report [expr {[llength $unparsed] == 0 && $planned_pitch ne ""}] "slice locations file" \
+    "[dict size $planned] lane columns, pitch $pitch_text[expr {[llength $unparsed] ? ", unparsed: [lindex $unparsed 0]" : ""}]"
+
+  # Index the rows and the lane registers
+  set levels [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend levels [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set level_y [lsort -integer [dict keys $levels]]
+  set row_height [expr {[lindex $level_y 1] - [lindex $level_y 0]}]
+  set registers [dict create]
+  foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {[string match g_lane* $name]} {
+      dict set registers [regsub {\$.*$} $name {}] $inst
+    }
+  }
+
+  # Compare each register with the definition and its planned site
+  set lane_count [expr {$bank_count / 2}]
+  set total 0
+  set missing {}
+  set renamed {}
+  set off {}
+  set illegal {}
+  set places [dict create]
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    foreach column $lane_slice_columns {
+      lassign $column name fields width
+      set plan [expr {[dict exists $planned "$lane $name"] ? [dict get $planned "$lane $name"] : {}}]
+      if {[llength $plan] != $width} {
+        lappend renamed "lane $lane $name has [llength $plan] planned registers for $width bits"
+      }
+      set index 0
+      foreach {pattern lsb msb} $fields {
+        for {set bit $lsb} {$bit <= $msb} {incr bit} {
+          set register "g_lane\[$lane\].u_lane.[format $pattern $bit]"
+          incr total
+          lassign [lindex $plan $index] planned_name planned_x planned_y planned_orient
+          incr index
+          if {$planned_name ne $register} {
+            lappend renamed "$register planned as [expr {$planned_name eq {} ? {nothing} : $planned_name}]"
+          }
+          if {![dict exists $registers $register]} {
+            lappend missing $register
+            continue
+          }
+          set inst [dict get $registers $register]
+          lassign [$inst getLocation] x y
+          set orient [$inst getOrient]
+          dict lappend places "$lane $name" [list $x $y $orient]
+          if {[list $x $y $orient] ne [list $planned_x $planned_y $planned_orient] || \
+            [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            set plan_text "no plan"
+            if {$planned_x ne ""} {
+              set plan_text "planned ([microns $planned_x] [microns $planned_y]) $planned_orient"
+            }
+            lappend off "$register at ([microns $x] [microns $y]) $orient [$inst getPlacementStatus], $plan_text"
+          }
+          set legal 0
+          if {[dict exists $levels $y]} {
+            set width_db [[$inst getMaster] getWidth]
+            foreach segment [dict get $levels $y] {
+              lassign $segment x1 x2 row_orient site_width
+              if {$x >= $x1 && $x + $width_db <= $x2 && ($x - $x1) % $site_width == 0 && $orient eq $row_orient} {
+                set legal 1
+              }
+            }
+          }
+          if {!$legal} {
+            lappend illegal "$register at ([microns $x] [microns $y]) $orient"
+          }
+        }
+      }
+    }
+  }
+  report [expr {[llength $renamed] == 0}] "slice locations match the definition" \
+    "$total registers in [llength $lane_slice_columns] columns, [expr {$lane_count == 1 ? "one lane" : "$lane_count lanes"}][expr {[llength $renamed] ? "; [llength $renamed] differ, first [lindex $renamed 0]" : ""}]"
+  report [expr {[llength $missing] == 0}] "slice registers present" \
+    "[expr {$total - [llength $missing]}] of $total[expr {[llength $missing] ? ", missing [join [lrange $missing 0 4] {, }]" : ""}]"
+  report [expr {[llength $off] == 0}] "slice registers on their planned sites" \
+    "[expr {$total - [llength $missing] - [llength $off]}] of $total fixed where planned[expr {[llength $off] ? "; [llength $off] off, [join [lrange $off 0 4] {; }]" : ""}]"
+  report [expr {[llength $illegal] == 0}] "slice registers on legal sites" \
+    "[expr {$total - [llength $missing] - [llength $illegal]}] of $total in a row, on its site grid, in its orientation[expr {[llength $illegal] ? "; [llength $illegal] not, [join [lrange $illegal 0 4] {; }]" : ""}]"
+
+  # Find the macro row's keep-out
+  set keepout_bottom [$core yMax]
+  set keepout_top [$core yMin]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set keepout_bottom [expr {min($keepout_bottom, [$box yMin] - ($halo eq "NULL" ? 0 : [$halo yMin]))}]
+    set keepout_top [expr {max($keepout_top, [$box yMax] + ($halo eq "NULL" ? 0 : [$halo yMax]))}]
+  }
+
+  # Check the pattern of each lane
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set column_xs {}
+    set split {}
+    set out_of_order {}
+    set stacking {}
+    set previous ""
+    set base ""
+    set top ""
+    foreach column $lane_slice_columns {
+      set name [lindex $column 0]
+      if {![dict exists $places "$lane $name"]} {
+        lappend split "$name unplaced"
+        continue
+      }
+      set list [dict get $places "$lane $name"]
+      set xs [lsort -unique -integer [lmap place $list {lindex $place 0}]]
+      if {[llength $xs] != 1} {
+        lappend split "$name at [llength $xs] x positions"
+      }
+      set x [lindex $list 0 0]
+      lappend column_xs "$name [microns $x]"
+      if {$previous ne "" && $x <= $previous} {
+        lappend out_of_order $name
+      }
+      set previous $x
+      set first_y [lindex $list 0 1]
+      if {$base eq ""} {
+        set base $first_y
+      } elseif {$first_y != $base} {
+        lappend stacking "$name bit 0 at [microns $first_y]"
+      }
+      set index 0
+      foreach place $list {
+        if {[lindex $place 1] != $first_y + $index * $row_height} {
+          lappend stacking "$name row $index at [microns [lindex $place 1]]"
+          break
+        }
+        incr index
+      }
+      set column_top [expr {[lindex $list end 1] + $row_height}]
+      set top [expr {$top eq "" ? $column_top : max($top, $column_top)}]
+    }
+    report [expr {[llength $split] == 0}] "slice columns of lane $lane at one x each" \
+      [expr {[llength $split] ? [join $split {; }] : "[llength $column_xs] columns"}]
+    report [expr {[llength $out_of_order] == 0 && [llength $split] == 0}] "slice column order of lane $lane, west to east" \
+      "[join $column_xs {, }] um[expr {[llength $out_of_order] ? "; out of order: [join $out_of_order {, }]" : ""}][expr {[llength $split] ? "; not at one x: [join $split {; }]" : ""}]"
+    report [expr {$base ne "" && [llength $stacking] == 0}] "slice bit order of lane $lane, lsb lowest" \
+      [expr {$base eq "" ? "nothing placed" : "bit 0 of each column at y [microns $base] um, one row ([microns $row_height] um) a bit, top at [microns $top] um[expr {[llength $stacking] ? "; [join [lrange $stacking 0 4] {; }]" : ""}]"}]
+    if {$base ne ""} {
+      if {$lane == 0} {
+        report [expr {$base >= $keepout_top}] "slice band of lane 0 north of the macro row" \
+          "rows [microns $base] to [microns $top] um, macro row keep-out up to [microns $keepout_top] um"
+      } else {
+        report [expr {$top <= $keepout_bottom}] "slice band of lane $lane south of the macro row" \
+          "rows [microns $base] to [microns $top] um, macro row keep-out from [microns $keepout_bottom] um"
+      }
+    }
+  }
+
+  # Compare lane 1 with lane 0 moved by one pitch
+  if {$lane_count < 2} {
+    puts "check_floorplan: one lane, so the lane pitch is not checked"
+    return
+  }
+  if {$planned_pitch eq ""} {
+    report 0 "slice lane pitch, lane 1 as lane 0 moved south" "no pitch in the locations file"
+    return
+  }
+  set shifts [dict create]
+  set compared 0
+  set unlike {}
+  foreach column $lane_slice_columns {
+    set name [lindex $column 0]
+    if {![dict exists $places "0 $name"] || ![dict exists $places "1 $name"] || \
+      [llength [dict get $places "0 $name"]] != [llength [dict get $places "1 $name"]]} {
+      lappend unlike "$name incomplete"
+      continue
+    }
+    foreach north [dict get $places "0 $name"] south [dict get $places "1 $name"] {
+      incr compared
+      dict incr shifts "[expr {[lindex $south 0] - [lindex $north 0]}] [expr {[lindex $south 1] - [lindex $north 1]}]"
+      if {[lindex $south 2] ne [lindex $north 2]} {
+        lappend unlike "$name orientation [lindex $south 2] against [lindex $north 2]"
+      }
+    }
+  }
+  set shift [lindex [dict keys $shifts] 0]
+  set equal [expr {[dict size $shifts] == 1 && [lindex $shift 0] == 0 && [lindex $shift 1] == -$planned_pitch && [llength $unlike] == 0}]
+  set shift_text none
+  if {$shift ne ""} {
+    set shift_text "([microns [lindex $shift 0]] [microns [lindex $shift 1]]) um"
+  }
+  report $equal "slice lane pitch, lane 1 as lane 0 moved south" \
+    "$compared register pairs, [dict size $shifts] distinct offsets, first $shift_text, planned pitch [microns $planned_pitch] um[expr {[llength $unlike] ? "; [join [lrange $unlike 0 4] {; }]" : ""}]"
 }
 
 if {[catch {check_design} message]} {
