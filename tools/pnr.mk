@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_CONFIG) \
   $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl macros.tcl pdn.tcl scan_swap.tcl) \
   $(PROJECT_DIR)/tools/pnr.mk
 PLACE_GP_INPUTS := $(FLOW_STAMPS)/floorplan.hash \
-  $(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,pins.tcl slices.tcl lane_slices.tcl scan_stitch.tcl)
 PLACE_INPUTS := $(FLOW_STAMPS)/place-gp.hash
 
 .PHONY: floorplan place-gp place layout-image check-floorplan pnr-force
@@ -104,4 +104,5 @@ CHECK_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
 check-floorplan: $(FLOW_STAMPS)/place-gp.done
 	CHECK_LEFS="$(ASAP7_LEFS)" CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def \
 	  CHECK_DEF=$(CHECK_DEF) CHECK_CONFIG=$(FLOW_CONFIG) CHECK_SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	  CHECK_SLICE_COLUMNS=$(PROJECT_DIR)/flow/lane_slices.tcl CHECK_SLICE_PLACEMENT=$(FLOW_RESULTS)/lane_slices.txt \
 	  $(OPENROAD) -exit -no_init -threads 4 $(PROJECT_DIR)/scripts/check_floorplan.tcl
