@@ -264,7 +264,7 @@ puts "Scan stitch: $total flops, $main_chains chains on clk, $div2_chains on clk
 puts "Scan stitch: chain table in $::env(SCAN_CHAINS_FILE)"
 
 # Buffer scan enable as a tree
-# Buffers and inverter pairs that placement put on the enable are taken out
+# Buffers and inverter pairs (clock inverters too) that placement put on the enable are taken out
 # first, so that the tree is the same whatever the placer did. Loads are
 # clustered by location into groups of at most 24, each driven by a buffer
 # at its centre, level by level up to the port. The tree's nets are kept
@@ -283,7 +283,7 @@ while {[llength $pending] > 0} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set output [$inst findITerm Y]
-    if {[regexp {^(BUF|INV)} $master -> kind] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+    if {[regexp {^(?:CK)?(BUF|INV)} $master -> kind] && $output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend old_cells $inst
       lappend pending [$output getNet] [expr {$kind eq "INV" ? 1 - $parity : $parity}]
     } else {
