@@ -50,3 +50,13 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - \-
      - 10,014 (55% with macros)
      - ``r03_first_placement.rst``
+   * - r04
+     - ``da6cbd9``
+     - detailed placement with lane slices
+     - +27.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r04_lane_slices.rst``

@@ -21,7 +21,7 @@ GDS and the full sign-off come next, so the block is **not signed off**.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | -14.3 ps WNS after placement, ideal clocks | `58cd240`, r03 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | +27.3 ps WNS after placement with lane slices, ideal clocks | `da6cbd9`, r04 |
 | Hold at FF | slack >= 0 | -9.2 ps before hold repair, ideal clocks | `58cd240`, r03 |
 | Samples a cycle, sustained | >= 2.0 | 2.0 | `6156203`, r02 |
 | Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | `6156203`, r02 |
@@ -30,6 +30,8 @@ GDS and the full sign-off come next, so the block is **not signed off**.
 | Starting utilization, aspect | 52%, about 1.6:1 | 52.0%, 1.600:1 (core 252.3 x 157.7 um) | `58cd240`, r03 |
 | SLVT share | <= 28% of cells | 5.8% | `58cd240`, r03 |
 | Scan chains | 32, <= 500 flops each | 32, 183 to 346 flops | `58cd240`, r03 |
+| Lane slices | every register on its site, order and pitch | 1,908 registers in 19 columns a lane, pitch 105.3 um, after placement | `da6cbd9`, r04 |
+| Coverage of lines and branches | >= 90% | 100% with one exclusion (99.8% without) | `83304dc` |
 | Clock insertion, skew | 350 / 420 ps, 80 ps | not built yet | |
 | Static IR drop | <= 3% a rail | not run yet | |
 
@@ -55,10 +57,12 @@ The test command is:
     make ci
 
 It runs the reference model's self-check, checks that the committed bench cases equal the
-generator's output, lints the RTL, runs `signoff run --only lock,design,bench,mutants`,
+generator's output, lints the RTL, runs `signoff run --only lock,design,bench,coverage,mutants`,
 synthesizes, runs the layout flow through detailed placement, proves the placed netlist equal to
 the RTL, runs `signoff run --early` on the placed DEF, and checks the placed design against the
-floorplan, scan and supply rules. `.ci/run` calls it. It takes about 16 minutes.
+floorplan, scan, slice, supply and SLVT rules. `.ci/run` calls it. It takes about 20 minutes.
+The project's own checks, and how each was seen to fail, are listed in
+[doc/checks.rst](doc/checks.rst).
 
 Other targets: `make bench` runs the ten bench runs in the two-state simulator, `make synth`,
 `make place` and `make layout-image` run single stages, and `make cases` regenerates the bench
