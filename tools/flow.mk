@@ -48,7 +48,7 @@ SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 SYNTH_INPUTS := $(RTL_SOURCES) $(rtl_headers) $(wildcard $(RTL_LIST)) $(SYNTH_SDC) tools/synth.tcl \
     $(SIGNOFF_DIR)/sdc.tcl $(SYNTH_LIBS)
 
-.PHONY: synth eqcheck sta-synth FORCE
+.PHONY: synth equivalence sta-synth FORCE
 
 synth: $(SYNTH_NETLIST)
 
@@ -137,7 +137,7 @@ comma := ,
 space := $(eval) $(eval)
 yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),"$(item)"))]
 
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	@test -f $(PLACED_NETLIST) || { echo "eqcheck: no placed netlist $(PLACED_NETLIST)"; exit 1; }
 	@rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	@echo "eqcheck: reference from $(words $(RTL_SOURCES)) sources"

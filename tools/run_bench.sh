@@ -4,7 +4,7 @@
 set -u
 
 usage() {
-    echo "usage: scripts/run_bench.sh [--poppy] [--no-build] [RUN ...]"
+    echo "usage: tools/run_bench.sh [--poppy] [--no-build] [RUN ...]"
     echo "runs: $ALL_RUNS"
     exit 2
 }
