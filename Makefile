@@ -40,7 +40,7 @@ lint:
 
 # Run the bench locally in the two-state simulator
 bench:
-	bash scripts/run_bench.sh
+	bash tools/run_bench.sh
 
 # Sign off the function: lock, design, bench, coverage and mutants
 function:
@@ -65,5 +65,5 @@ check-slvt: place
 	openroad -exit -no_init build/check_slvt.tcl
 
 # Everything that CI runs
-ci: model-test cases-check lint function synth place eqcheck early check-place check-supply check-slvt
+ci: model-test cases-check lint function synth place equivalence early check-place check-supply check-slvt
 	@echo "ci: every step passed"

@@ -21,7 +21,7 @@ missing tool, file or report) fails as well.
    * - ``scripts/lint.sh``
      - The RTL lints without errors at one, two and three lanes
      - A syntax error, a missing source, and a missing linter
-   * - ``make eqcheck``
+   * - ``make equivalence``
      - The placed netlist equals the RTL, with ``scan_en`` held at 0
      - A netlist copy with one XOR2 changed to XNOR2
    * - ``scripts/check_floorplan.tcl``

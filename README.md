@@ -49,7 +49,7 @@ The run records are in [runs/](runs/README.rst).
 The project needs the machine's EDA tools: the sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in [tools/](tools/README.rst), OpenROAD, Yosys,
 Verilator, KLayout and the OpenROAD flow scripts with the asap7 platform (`FLOW_HOME`, default
-`/opt/orfs/flow`). `scripts/install.sh` installs the Debian packages that the scripts call and
+`/opt/orfs/flow`). `tools/install.sh` installs the Debian packages that the scripts call and
 fails if a tool is missing.
 
 The test command is:
@@ -64,7 +64,7 @@ floorplan, scan, slice, supply and SLVT rules. `.ci/run` calls it. It takes abou
 The project's own checks, and how each was seen to fail, are listed in
 [doc/checks.rst](doc/checks.rst).
 
-Other targets: `make bench` runs the ten bench runs in the two-state simulator, `make synth`,
+Other targets: `make bench` runs the eleven bench runs in the two-state simulator, `make synth`,
 `make place` and `make layout-image` run single stages, and `make cases` regenerates the bench
 cases from the model. Stages are redone only when the content of their inputs changes. Build
 results go to `build/`.
