@@ -79,7 +79,7 @@ results go to `build/`.
 | `tests/` | the case generator and the cases it writes |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | layout flow settings and scripts: floorplan, macros, pins, grid, scan, slices |
-| `scripts/` | lint, bench runner and the project's own checks |
+| `scripts/` | lint and the project's own checks |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
-| `tools/` | the synthesis script and the make includes that call the EDA tools |
+| `tools/` | the synthesis script, the make includes and the scripts that call the EDA tools |
 | `runs/` | the table of runs and a record of each run that decided something |
