@@ -41,6 +41,7 @@ The run records are in [runs/](runs/README.rst).
 
 - [Specification](doc/specification.rst): arithmetic, units, the cycle table, clocks and floorplan
 - [Interface](doc/interface.rst): ports, formats, registers, resets and what you see at each
+- [Integration notes](doc/integration.rst): clock, resets and test at the top level
 - [Design review](doc/design_review.rst): the findings on the plan and the runs that cover them
 - [Tools](tools/README.rst): the tools that run each step, and their versions
 
