@@ -44,3 +44,12 @@ set_input_delay {*}$clk_outside -min 0 [all_inputs -no_clocks]
 set_input_delay {*}$clk_outside -max 3000 [all_inputs -no_clocks]
 set_output_delay {*}$clk_outside -min 0 [all_outputs]
 set_output_delay {*}$clk_outside -max 3000 [all_outputs]
+
+# Resets
+# rst_n and s_axil_aresetn meet only the first stages of their synchronizers, which stay out of the
+# scan chains and shift nothing. Those stages need no hold check on their raw inputs, and the
+# wires keep the functional bound of half a clk cycle, ignoring latency as there. Their delays
+# count from the clock's source, since a reference pin would add the tree's insertion delay.
+set_input_delay 0 -clock clk [get_ports {rst_n s_axil_aresetn}]
+set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}] 445

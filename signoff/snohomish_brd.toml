@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/snohomish_brd.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/results/asap7/snohomish_brd/base/6_final.def"
+gds = "build/flow/results/asap7/snohomish_brd/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +23,7 @@ reason = "scan chains are stitched after the first global placement"
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "s_axil_aresetn"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "both resets are asynchronous inputs, each sampled by its own two-register synchronizer"
 
 [[macro]]
