@@ -14,7 +14,8 @@ include tools/flow.mk
 include tools/pnr.mk
 -include tools/route.mk
 
-.PHONY: ci model-test cases cases-check lint bench function early check-place check-supply check-slvt
+.PHONY: ci model-test cases cases-check lint bench function early check-place check-supply check-slvt \
+  signoff project-checks
 
 # Check the reference model
 model-test:
@@ -67,3 +68,24 @@ check-slvt: place
 # Everything that CI runs
 ci: model-test cases-check lint function synth place equivalence early check-place check-supply check-slvt
 	@echo "ci: every step passed"
+
+# Finished layout
+FINAL := $(FLOW_WORK)/results/asap7/snohomish_brd/base/6_final
+FINAL_CHECKS := $(SIGNOFF_OUT)/project
+
+# Run the project's own checks on the finished layout
+project-checks: final
+	@printf '%s\n' $(foreach lef,$(ASAP7_LEFS),'read_lef $(lef)') 'read_def $(FINAL).def' \
+	  'source scripts/slvt_share.tcl' > build/check_slvt_final.tcl
+	bash scripts/project_checks.sh $(FINAL_CHECKS) \
+	  "scan_shift=bash tools/scan_shift.sh $(FINAL).v $(dir $(FINAL))scan_chains.txt" \
+	  "reset_sim=bash tools/netlist_reset_sim.sh $(FINAL).v" \
+	  "clock_report=$(MAKE) --no-print-directory clock-report" \
+	  "floorplan=$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL).def" \
+	  "supply=CHECK_LEFS='$(ASAP7_LEFS)' CHECK_DEF=$(FINAL).def openroad -exit -no_init scripts/check_supply.tcl" \
+	  "slvt_share=openroad -exit -no_init build/check_slvt_final.tcl"
+
+# Rebuild to GDS and sign off in full, both modes, then the project's checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full; status=$$?; \
+	  $(MAKE) --no-print-directory project-checks || status=1; exit $$status
