@@ -60,3 +60,13 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - \-
      - \-
      - ``r04_lane_slices.rst``
+   * - r05
+     - ``83304dc`` (sign-off configuration)
+     - GDS, full sign-off in both modes
+     - +34.9 (extracted)
+     - 0
+     - +10.1 at FF (func), -45.6 at SS (shift)
+     - none
+     - 0 after detailed routing
+     - \-
+     - ``r05_first_signoff.rst``

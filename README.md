@@ -7,22 +7,27 @@ demapper), adds the 6-bit LLRs into codewords and streams them to the shared dec
 one flat ASAP7 block at 1.125 GHz with seven SRAM macros, hardened once and instantiated eight
 times on the gateway die.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the placed design of run r03 (`make layout-image`, reduced). The macros form one
-row: four sample banks in facing pairs at the west, the state table in the middle and the two
+The picture is the routed design of run r05 (OpenROAD's `save_image` of the final DEF, reduced).
+The macros form one row: four sample banks in facing pairs at the west, the state table in the middle and the two
 codeword memories at the east. Lane 0 lies north of the row and lane 1 south of it.
 
 ## Status
 
-This is the trial netlist: the full RTL at its final size, its testbench and reference model,
-constraints by mode, and the layout flow through detailed placement. The clock tree, routing,
-GDS and the full sign-off come next, so the block is **not signed off**.
+The full RTL at its final size, its testbench and reference model, constraints by mode, and the
+layout flow to GDS are in place, and one whole sign-off run has been made in both modes (r05).
+Its misses are listed in `signoff/pending`, so the block is **not signed off**.
+
+RTL freeze is declared at commit `62b121d`. After it, an RTL change needs a reason from a report,
+a review or a failing test. The outline at freeze, from the floorplan script at 52% starting
+utilization and a 1.6:1 aspect, is a core of 252.882 x 158.220 um (40,011.0 um2) and a die of
+257.202 x 162.540 um (41,805.6 um2).
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | +27.3 ps WNS after placement with lane slices, ideal clocks | `da6cbd9`, r04 |
-| Hold at FF | slack >= 0 | -9.2 ps before hold repair, ideal clocks | `58cd240`, r03 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | +34.9 ps WNS, routed and extracted (func) | r05 |
+| Hold at SS and FF | slack >= 0 | +10.1 ps (func, FF); -45.6 ps in shift on the reset input, fixed in `064cb87`, not yet rerun | r05 |
 | Samples a cycle, sustained | >= 2.0 | 2.0 | `6156203`, r02 |
 | Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | `6156203`, r02 |
 | Pilot end to first corrected data symbol | <= 28 cycles | 19 | `6156203`, r02 |
@@ -32,7 +37,7 @@ GDS and the full sign-off come next, so the block is **not signed off**.
 | Scan chains | 32, <= 500 flops each | 32, 183 to 346 flops | `58cd240`, r03 |
 | Lane slices | every register on its site, order and pitch | 1,908 registers in 19 columns a lane, pitch 105.3 um, after placement | `da6cbd9`, r04 |
 | Coverage of lines and branches | >= 90% | 100% with one exclusion (99.8% without) | `83304dc` |
-| Clock insertion, skew | 350 / 420 ps, 80 ps | not built yet | |
+| Clock insertion, skew | 350 / 420 ps, 80 ps | sign-off `clocks` passed; the project's report is in r05's pending list | r05 |
 | Static IR drop | <= 3% a rail | not run yet | |
 
 The run records are in [runs/](runs/README.rst).
