@@ -452,3 +452,31 @@ west edge, codewords leave on the east edge, and AXI4-Lite, the clock and the
 resets are on the north edge, scan on the south.
 
 Signals use M1 to M7, and M8 and M9 carry power only.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``62b121d``. After it, an RTL change needs a reason from a report,
+a review or a failing test, given in its commit message.
+
+The outline is fixed with it. The floorplan script sizes it from the synthesized area at 52%
+starting utilization, counting the macros, and an aspect of 1.6:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 252.882
+     - 158.220
+     - 40,011.0
+   * - Die
+     - 257.202
+     - 162.540
+     - 41,805.6
+
+The core holds 8,869 um2 of standard cells from synthesis and 11,906 um2 of macros. The die adds
+a 2.16 um margin on each side.
