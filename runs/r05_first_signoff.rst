@@ -78,8 +78,14 @@ Diagnosis and fixes:
 
 Both fixes are committed but no sign-off run has been made since, so the affected checks stand
 in ``signoff/pending``. The DRC passed (3 of 3 items, on 89 of the die's 442 windows, with the
-markers of the 14 rules that stock blocks break too left unjudged). The mutant, goal and record
-checks of this run had not ended when this record was written.
+markers of the 14 rules that stock blocks break too left unjudged). Mutants and goals passed
+(``bench_samples_per_cycle`` 2, ``bench_segment_cycles`` 530, ``bench_pilot_to_data_cycles``
+19), and ``record`` failed because ``runs/signoff.csv`` has no row yet. The verdict was::
+
+    SIGNOFF FAIL snohomish_brd (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, power, ir, parasitics, slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run took 61 minutes on four jobs.
 
 The project's own checks passed on this layout: scan shift through all 32 chains (10,892
 flops), the four-state reset simulation, the floorplan check on the routed DEF (99 items, every
