@@ -145,13 +145,15 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - A scan chain from the main branch into the divided branch needs about 110
        ps of hold fixing.
      - minor
-     - Chains pass between the branches through a lockup latch.
-     - \-
+     - Chains pass between the branches through a lockup latch. The stitch keeps the
+       ``clk_div2`` registers in chains of their own, so no chain crosses and no latch is
+       needed.
+     - scan shift simulation (``runs/r05_first_signoff.rst``)
    * - 21
      - After scan the registers and memories hold arbitrary values.
      - minor
      - Both resets and a reload of the configuration and state table after scan.
-     - \-
+     - integration notes
    * - 22
      - A combinational port-to-port path cannot meet the budgets.
      - minor
@@ -162,17 +164,18 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - serious
      - The tree is built at SS with M5 wires, at most one gate level, and
        ``clk_div2`` balanced to ``clk``.
-     - \-
+     - clock report on the routed layout: 253.1 and 217.0 ps (``runs/r05_first_signoff.rst``)
    * - 24
      - SRAMs clocked late multiply the hold buffers and break the skew limit.
      - serious
      - SRAM clock pins join the register tree after it is built.
-     - \-
+     - clock report: every memory clocked 15 to 36 ps before its first writer; skew 80.8 ps
+       is still pending
    * - 25
      - The grid is open between M6 and M8, and the drop reaches 3.9%.
      - serious
      - M7 straps join M6 to M8, and M9 straps are at most 20 um apart.
-     - \-
+     - sign-off ``grid`` passed in r05; ``ir`` is pending
    * - 26
      - Synthesis with SLVT puts 23% of a multiplier on SLVT.
      - minor
