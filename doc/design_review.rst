@@ -169,7 +169,8 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - SRAMs clocked late multiply the hold buffers and break the skew limit.
      - serious
      - SRAM clock pins join the register tree after it is built.
-     - clock report: every memory clocked 15 to 36 ps before its first writer; skew 80.8 ps
+     - clock report on the first routing pass: every memory clocked 13 to 39 ps before its
+       first writer; skew 80.8 ps
        is still pending
    * - 25
      - The grid is open between M6 and M8, and the drop reaches 3.9%.
