@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm $::env(CLOCK_ROOT_PORT)] getNet]
 
+# Walk nets and time pins
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -68,7 +69,8 @@ puts "Clock finish: [llength $tree_nets] upright ungated nets in the tree of [$r
 
 # Find the registers that write a memory
 # The search goes back from each data, address and control input through
-# logic to the registers that launch it, and stops at any register.
+# logic to the registers that launch it, and stops at any register or
+# memory.
 proc memory_writers {inst} {
   set writers [dict create]
   set seen [dict create]
@@ -89,6 +91,9 @@ proc memory_writers {inst} {
       continue
     }
     set source [$driver getInst]
+    if {[[$source getMaster] isBlock]} {
+      continue
+    }
     set clock_pin [$source findITerm CLK]
     if {$clock_pin ne "NULL"} {
       if {![string match ICG* [[$source getMaster] getName]]} {
@@ -114,20 +119,9 @@ foreach net $tree_nets {
   }
 }
 
-# Join each memory to the register tree
-# A memory is clocked no later than the first of the registers that write
-# it, less a guard, at both corners, so that hold at its inputs gains. Each
-# upright tree net near it is tried, straight and through a buffer beside
-# the pin in each listed size, largest first, and timed with the memory on
-# it. Wire delay does not shrink at the fast corner as the cells' does, so a
-# long straight wire rarely passes, and a buffer fed from the level above
-# the leaves lands about on the leaves: it is mostly a smaller buffer from
-# higher up that passes. The extra load delays the net's own loads, and
-# every register below them, from where they stood before any join. Of the
-# ways that pass, within the limits on that shift and on the slew at the
-# pin, the one wins whose lead on the writers plus the weighted shift is
-# least, since both widen the skew.
-# Keep each tree load's arrival before any join, so that shifts add up
+# Keep each tree load's arrival from before any join
+# A memory's load on a tree net delays every register below it, and the
+# delays of several joins add up, so each is measured from here.
 set baseline [dict create]
 foreach net [dict keys $net_arrivals] {
   foreach iterm [$net getITerms] {
@@ -137,6 +131,13 @@ foreach net [dict keys $net_arrivals] {
   }
 }
 
+# Join each memory to the register tree
+# Each upright tree net near the memory is tried, straight and through a
+# buffer beside its pin in each listed size, largest first, and timed with
+# the memory on it. Wire delay does not shrink at the fast corner as cell
+# delay does, so a long straight wire seldom keeps the memory ahead there,
+# and a buffer from the level above the leaves lands about on the leaves: a
+# smaller buffer from higher up mostly wins.
 set buffer_masters [lmap name $::env(MEMORY_CLOCK_BUFFERS) {[ord::get_db] findMaster $name}]
 set guard $::env(MEMORY_CLOCK_GUARD)
 set slew_limit $::env(MEMORY_CLOCK_SLEW)

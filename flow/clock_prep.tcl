@@ -3,10 +3,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Estimate clock wires on the trunk layer
-# The platform prices clock wires at 51 ohm/um, the mean of M1 to M7. The
-# trunks run on M5 to M7 and M5 has 19 ohm/um, so the stock value would
-# have the tree builder buffer long trunks for a delay they do not have.
+# Price clock wires on the trunk layer
+# The platform prices clock wires at 51 ohm/um, and the trunks run on M5 to
+# M7, where M5 has 19. The stock value would have the tree builder buffer
+# long trunks against a delay that they do not have.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
@@ -19,8 +19,8 @@ set root_net [$root_port getNet]
 set root_box [[lindex [$root_port getBPins] 0] getBBox]
 set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
 set core [$block getCoreArea]
-puts [format "Clock prep: root %s at x %.3f um on the %s edge" [$root_port getName] \
-  [expr {double($root_x) / $dbu}] [expr {[$root_box yMax] >= [[$block getDieArea] yMax] ? "north" : "other"}]]
+puts [format "Clock prep: root %s at x %.3f um, y %.3f um" [$root_port getName] \
+  [expr {double($root_x) / $dbu}] [expr {double([$root_box yMax]) / $dbu}]]
 
 # Find the divider gate from the divided clock's source pin
 set divider_pins [get_property [get_clocks $::env(DIVIDED_CLOCK)] sources]
@@ -75,9 +75,9 @@ foreach inst $root_cells {
 }
 
 # Take the memories' clock pins off the clock
-# The tree builder would put the memories on a macro tree of their own,
-# clocked apart from the registers that write them. The post-tree step
-# joins each one to the register tree.
+# The tree is then balanced over the registers alone, and the step after it
+# joins each memory ahead of the registers that write it. Left on, the
+# memories would be balanced like registers or get a tree of their own.
 set ::memory_clock_pins {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]

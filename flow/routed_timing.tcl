@@ -1,17 +1,19 @@
 # Routed timing by mode
 
-# Load the routed design with its extracted wires, each corner on its own
-# Only the mode's own constraints are read, not the flow's copy of func.
+# Load the routed design with its extracted wires at both corners
+# Only the mode's own constraints are read, not the flow's copy of func. The
+# wires come first, as in sign-off, so that the registers that port budgets
+# count from are chosen on them.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# The wires come first, as in sign-off, so that the port budgets' reference
-# registers are chosen on them.
 read_db $::env(RESULTS_DIR)/6_final.odb
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(ROUTED_TIMING_SDC)
+
+# Name the registers that port budgets count from
 foreach clock [all_clocks] {
   lassign [at_mean_arrival $clock] - - - reference
   if {$reference ne ""} {
@@ -19,7 +21,7 @@ foreach clock [all_clocks] {
   }
 }
 
-# Report setup at the slow corner and hold at the fast one
+# Report setup at the slow corner and hold at the fast one, then both ways
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 1
 report_checks -path_delay max -scenes slow -digits 1 -fields {slew capacitance fanout}

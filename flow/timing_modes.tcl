@@ -3,7 +3,7 @@
 # Read both modes' constraints on the built tree
 # The first named mode takes over the default one and drops what it held,
 # so func is read again into it. Shift mode gets the two corners of its
-# own; hold at the synchronizers' raw inputs is timed there alone.
+# own, so that repair answers both modes at once.
 set ::clock_tree_built 1
 set_mode func
 read_sdc -mode func $::env(ROUTE_SDC_FILE)
