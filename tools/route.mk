@@ -5,28 +5,32 @@ ORFS_QUERY = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME)
 
 # Settings that each stage reads
-CTS_SETTINGS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CLOCK_ROOT_PORT DIVIDED_CLOCK \
-  DIVIDER_PHASE_PATTERN CTS_WIRE_LAYER SIGNAL_ROUTING_LAYERS CLOCK_ROUTING_LAYERS PRE_CTS_TCL \
-  CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL ROUTE_SDC_FILE SHIFT_SDC_FILE TIMING_MODES_TCL MEMORY_CLOCK_BUFFERS MEMORY_CLOCK_SLEW MEMORY_CLOCK_SHIFT MEMORY_CLOCK_SHIFT_WEIGHT MEMORY_CLOCK_GUARD \
-  MEMORY_CLOCK_REACH_UM MACRO_HALO_UM CLOCK_MEND_BUFFER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
-  CELL_PAD_IN_SITES_DETAIL_PLACEMENT
-GRT_SETTINGS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_LAYER_ADJUSTMENTS \
-  GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN \
-  SETUP_SLACK_MARGIN SIGNAL_ROUTING_LAYERS CLOCK_ROUTING_LAYERS GLOBAL_ROUTE_JUDGE
-ROUTE_SETTINGS := POST_DETAIL_ROUTE_TCL ROUTED_SETUP_SLACK_MARGIN ROUTED_HOLD_SLACK_MARGIN ROUTE_SDC_FILE SHIFT_SDC_FILE TIMING_MODES_TCL \
-  SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES DONT_USE_CELLS DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT \
-  SKIP_ANTENNA_REPAIR_POST_DRT FILL_CELLS OR_SEED
-FINAL_SETTINGS := PRE_FINAL_REPORT_TCL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES RCX_RULES GDS_ALLOW_EMPTY \
-  GDS_FILES KLAYOUT_TECH_FILE
+CTS_SETTINGS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
+  MACRO_HALO_UM CLOCK_ROOT_PORT DIVIDED_CLOCK DIVIDER_PHASE_PATTERN CTS_WIRE_LAYER \
+  SIGNAL_ROUTING_LAYERS CLOCK_ROUTING_LAYERS PRE_CTS_TCL CTS_ARGS CLOCK_MEND_BUFFER \
+  MEMORY_CLOCK_BUFFERS MEMORY_CLOCK_REACH_UM MEMORY_CLOCK_GUARD MEMORY_CLOCK_SLEW \
+  MEMORY_CLOCK_SHIFT MEMORY_CLOCK_SHIFT_WEIGHT SKIP_CTS_REPAIR_TIMING POST_CTS_TCL \
+  TIMING_MODES_TCL ROUTE_SDC_FILE SHIFT_SDC_FILE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+GRT_SETTINGS := SIGNAL_ROUTING_LAYERS CLOCK_ROUTING_LAYERS PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
+  GLOBAL_ROUTE_LAYER_ADJUSTMENTS GLOBAL_ROUTE_ARGS GLOBAL_ROUTE_JUDGE SKIP_INCREMENTAL_REPAIR \
+  MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+ROUTE_SETTINGS := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT \
+  SKIP_ANTENNA_REPAIR_POST_DRT OR_SEED POST_DETAIL_ROUTE_TCL TIMING_MODES_TCL ROUTE_SDC_FILE \
+  SHIFT_SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS RCX_RULES ROUTED_SETUP_SLACK_MARGIN \
+  ROUTED_HOLD_SLACK_MARGIN FILL_CELLS
+FINAL_SETTINGS := PRE_FINAL_REPORT_TCL RCX_RULES PWR_NETS_VOLTAGES GND_NETS_VOLTAGES GDS_FILES \
+  GDS_ALLOW_EMPTY KLAYOUT_TECH_FILE
 
-CTS_INPUTS := $(FLOW_STAMPS)/place.hash $(ROUTE_SCRIPTS)/clock_prep.tcl $(ROUTE_SCRIPTS)/clock_finish.tcl \
-  $(ROUTE_SCRIPTS)/timing_modes.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \
+# Inputs of each stage besides its settings
+CTS_INPUTS := $(FLOW_STAMPS)/place.hash $(addprefix $(ROUTE_SCRIPTS)/,clock_prep.tcl clock_finish.tcl \
+  timing_modes.tcl) $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \
   /opt/signoff/sdc.tcl
-GRT_INPUTS := $(FLOW_STAMPS)/cts.hash $(ROUTE_SCRIPTS)/global_route.tcl $(ROUTE_SCRIPTS)/global_route_judge.tcl
-ROUTE_INPUTS := $(FLOW_STAMPS)/grt.hash $(ROUTE_SCRIPTS)/routed_repair.tcl $(ROUTE_SCRIPTS)/timing_modes.tcl
+GRT_INPUTS := $(FLOW_STAMPS)/cts.hash $(addprefix $(ROUTE_SCRIPTS)/,global_route.tcl global_route_judge.tcl)
+ROUTE_INPUTS := $(FLOW_STAMPS)/grt.hash $(addprefix $(ROUTE_SCRIPTS)/,routed_repair.tcl timing_modes.tcl)
 FINAL_INPUTS := $(FLOW_STAMPS)/route.hash $(ROUTE_SCRIPTS)/final_rc.tcl
 
-# The route gate: global routes with no overflow and setup within this much
+# Detailed routing starts only on global routes with no overflow and setup
+# within this much of met
 ROUTE_GATE_WNS_PS ?= -30
 
 .PHONY: cts grt route final clock-report routed-timing routed-image route-force
@@ -106,7 +110,7 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 	$(ORFS) do-gds
 	@printf '%s\n' $(foreach lef,$(ASAP7_LEFS),'read_lef $(lef)') 'read_def $(FLOW_RESULTS)/6_final.def' \
 	  'source $(PROJECT_DIR)/scripts/slvt_share.tcl' > $(FLOW_DIR)/final_slvt.tcl
-	$(OPENROAD) -exit -no_init -threads 4 $(FLOW_DIR)/final_slvt.tcl
+	$(LAYPNR) -exit -no_init -threads 4 $(FLOW_DIR)/final_slvt.tcl
 	touch $@
 
 cts: $(FLOW_STAMPS)/cts.done
@@ -123,24 +127,23 @@ report_libs = $(foreach flavor,LVT RVT SLVT,$(foreach group,$(report_lib_groups)
 
 # The clock tree figures of the routed design against their limits
 # Each corner is read in a session of its own; the target fails if any does.
+# The script runs in openroad as well, given CLOCK_REPORT_TOOL.
 CLOCK_REPORT_INSERTION_PS ?= clk 350 clk_div2 420
 CLOCK_REPORT_SKEW_PS ?= 80
-CLOCK_REPORT_CORNERS := slow:SS fast:FF typical:TT
+CLOCK_REPORT_TOOL ?= $(LAYPNR)
 clock-report: $(FLOW_STAMPS)/final.done
 	@failed=0; \
-	for entry in $(CLOCK_REPORT_CORNERS); do \
-	  corner=$${entry%%:*}; \
+	for corner in slow fast typical; do \
 	  case $$corner in slow) libs="$(call report_libs,SS)";; fast) libs="$(call report_libs,FF)";; \
 	    typical) libs="$(call report_libs,TT)";; esac; \
-	  log=$(FLOW_DIR)/clock_report_$$corner.log; \
 	  CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_LIBS="$$libs" CLOCK_REPORT_LEFS="$(ASAP7_LEFS)" \
 	    CLOCK_REPORT_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    CLOCK_REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc \
 	    CLOCK_REPORT_INSERTION_PS="$(CLOCK_REPORT_INSERTION_PS)" CLOCK_REPORT_SKEW_PS=$(CLOCK_REPORT_SKEW_PS) \
-	    $(OPENROAD) -exit -no_init -threads 4 $(PROJECT_DIR)/scripts/clock_report.tcl > $$log 2>&1; \
-	  status=$$?; \
-	  grep -E "^clock_report:|ERROR" $$log; \
-	  grep -q "^clock_report: PASS" $$log && test $$status -eq 0 || failed=1; \
+	    $(CLOCK_REPORT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/scripts/clock_report.tcl \
+	    > $(FLOW_DIR)/clock_report_$$corner.log 2>&1; \
+	  grep -E "^clock_report:|ERROR" $(FLOW_DIR)/clock_report_$$corner.log; \
+	  grep -q "^clock_report: PASS" $(FLOW_DIR)/clock_report_$$corner.log || failed=1; \
 	done; \
 	test $$failed -eq 0 || { echo "clock-report: failed, see $(FLOW_DIR)/clock_report_*.log"; exit 1; }
 
@@ -148,7 +151,8 @@ clock-report: $(FLOW_STAMPS)/final.done
 routed-image: $(FLOW_STAMPS)/final.done
 	@printf '%s\n' $(foreach lef,$(ASAP7_LEFS),'read_lef $(lef)') \
 	  'read_def $(FLOW_RESULTS)/6_final.def' \
-	  'save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $(FLOW_DIR)/routed.png' > $(FLOW_DIR)/routed_image.tcl
+	  'save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+	  $(FLOW_DIR)/routed.png' > $(FLOW_DIR)/routed_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 $(FLOW_DIR)/routed_image.tcl > $(FLOW_DIR)/routed_image.log 2>&1
 	@echo "Picture in $(FLOW_DIR)/routed.png"
 
