@@ -1,5 +1,6 @@
 # Clock tree report of the routed design
 
+# Stop at a fault, a missing setting or a missing file
 proc fail {message} {
   puts "clock_report: FAIL $message"
   exit 1
@@ -37,14 +38,15 @@ foreach lef [setting CLOCK_REPORT_LEFS] {
   read_lef [need_file $lef]
 }
 read_def [need_file [setting CLOCK_REPORT_DEF]]
-set ::clock_tree_built 1
-read_sdc [need_file [setting CLOCK_REPORT_SDC]]
 set spef [need_file [setting CLOCK_REPORT_SPEF]]
 read_spef $spef
+set ::clock_tree_built 1
+read_sdc [need_file [setting CLOCK_REPORT_SDC]]
 puts "clock_report: corner $corner, parasitics from [file tail $spef]"
 
 # Find the sinks: register clock pins and the memories' clock pins
-# Clock gates pass the clock on, so they are no sinks.
+# Clock gates pass the clock on, so they are no sinks. Some timers count
+# the memories among the registers; they are taken apart here.
 set block [ord::get_db_block]
 set memories {}
 foreach inst [$block getInsts] {
@@ -52,8 +54,12 @@ foreach inst [$block getInsts] {
     lappend memories [$inst getName]
   }
 }
+set memory_cells [lmap name $memories {get_full_name [get_cells $name]}]
 set sink_pins {}
 foreach pin [all_registers -clock_pins] {
+  if {[get_full_name [get_cells -of_objects $pin]] in $memory_cells} {
+    continue
+  }
   set gate 0
   foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
     if {[llength [get_property $output clocks]] > 0} {
@@ -114,6 +120,7 @@ foreach pin $sink_pins {
   dict set arrivals $name [dict get $found $clock]
 }
 
+# Take the mean, least and most of a list
 proc stats {values} {
   set sum 0.0
   foreach value $values {
@@ -174,11 +181,60 @@ if {$skew > $skew_limit} {
   lappend failures [format "skew across the clocks %.1f ps over %s at %s" $skew $skew_limit $corner]
 }
 
+# Keep every clock gate one level below the clock port
+# The walk goes down the tree from the port through buffers and inverters.
+# A cell that passes the clock on but has more inputs is a gate, and no gate
+# may lie below another.
+set root_port [lindex [get_property [get_clocks [lindex $insertion_limits 0]] sources] 0]
+set pending [list [[$block findBTerm [get_full_name $root_port]] getNet] 0]
+set gate_count 0
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net depth]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inputs 0
+    set outputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        incr inputs
+      } elseif {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend outputs $pin
+      }
+    }
+    if {[llength $outputs] != 1} {
+      continue
+    }
+    set output [lindex $outputs 0]
+    if {$inputs == 1} {
+      lappend pending [$output getNet] $depth
+      continue
+    }
+    set output_name "[$inst getName]/[[$output getMTerm] getName]"
+    if {[llength [get_property [get_pins $output_name] clocks]] == 0} {
+      continue
+    }
+    incr gate_count
+    if {$depth > 0} {
+      lappend failures "clock gate [string map {\\ {}} [$inst getName]] lies below another gate"
+    }
+    lappend pending [$output getNet] [expr {$depth + 1}]
+  }
+}
+puts "clock_report: $corner $gate_count clock gates, each one level below the clock port"
+if {$gate_count == 0} {
+  fail "no clock gate found below the clock port"
+}
+
 # Hold each memory to the registers that write it
 # The search goes back from the memory's inputs through logic to the
 # registers that launch them. No memory may be clocked later than any of them.
 proc writers_of {inst} {
-  set block [ord::get_db_block]
   set found [dict create]
   set seen [dict create]
   set pending {}
