@@ -70,3 +70,13 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - 0 after detailed routing
      - \-
      - ``r05_first_signoff.rst``
+   * - r06
+     - scripts after ``f7d28d9``
+     - GDS, sign-off slack, electrical and clocks
+     - +35.1 (extracted)
+     - 0
+     - +10.2 at FF
+     - none
+     - 0 after detailed routing
+     - 10,208
+     - ``r06_routed_subset.rst``

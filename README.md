@@ -26,8 +26,8 @@ utilization and a 1.6:1 aspect, is a core of 252.882 x 158.220 um (40,011.0 um2)
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | +34.9 ps WNS, routed and extracted (func) | r05 |
-| Hold at SS and FF | slack >= 0 | +10.1 ps (func, FF); -45.6 ps in shift on the reset input, fixed in `064cb87`, not yet rerun | r05 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | +35.1 ps WNS, routed and extracted | r06 |
+| Hold at SS and FF | slack >= 0 | +10.2 ps at FF, every mode and corner | r06 |
 | Samples a cycle, sustained | >= 2.0 | 2.0 | `6156203`, r02 |
 | Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | `6156203`, r02 |
 | Pilot end to first corrected data symbol | <= 28 cycles | 19 | `6156203`, r02 |
@@ -37,8 +37,8 @@ utilization and a 1.6:1 aspect, is a core of 252.882 x 158.220 um (40,011.0 um2)
 | Scan chains | 32, <= 500 flops each | 32, 183 to 346 flops | `58cd240`, r03 |
 | Lane slices | every register on its site, order and pitch | 1,908 registers in 19 columns a lane, pitch 105.3 um, after placement | `da6cbd9`, r04 |
 | Coverage of lines and branches | >= 90% | 100% with one exclusion (99.8% without) | `83304dc` |
-| Clock insertion, skew | 350 / 420 ps, 80 ps | sign-off `clocks` passed; the project's report is in r05's pending list | r05 |
-| Static IR drop | <= 3% a rail | not run yet | |
+| Clock insertion, skew | 350 / 420 ps, 80 ps | 235.4 / 217.0 ps, skew 51.9 ps at SS | r06 |
+| Static IR drop | <= 3% a rail | not yet run by sign-off; the flow's own estimate reads about 10% | r06 |
 
 The run records are in [runs/](runs/README.rst).
 
