@@ -44,6 +44,7 @@ export SKIP_REPORT_METRICS = 1
 export CORE_UTILIZATION_TARGET = 52
 export CORE_ASPECT = 1.6
 export CORE_MARGIN_UM = 2.16
+export CORE_SIZE_UM = 252.882 158.220
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export SYNC_REGISTER_PATTERN = ^u_clocks\.[^ ]*reset_sync[^ ]*\.stage_q

@@ -1,4 +1,4 @@
-# Outline from the synthesized area
+# Outline
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,6 +34,15 @@ set aspect $::env(CORE_ASPECT)
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_target * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+puts [format "Outline: %.3f x %.3f um from the synthesized area" $core_width $core_height]
+
+# Keep the outline fixed at RTL freeze
+# Later RTL changes move the synthesized area a little, and the macro row, pins and slices are
+# placed against this outline.
+if {[info exists ::env(CORE_SIZE_UM)] && $::env(CORE_SIZE_UM) ne ""} {
+  lassign $::env(CORE_SIZE_UM) core_width core_height
+  puts [format "Outline: %.3f x %.3f um as frozen" $core_width $core_height]
+}
 set core_area [expr {$core_width * $core_height}]
 
 # Frame the core
