@@ -20,6 +20,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp"]
+reason = "a write ends with OKAY or SLVERR, so BRESP bit 0 is always zero, and every read ends with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32 bits wide at 4-byte addresses, so the byte address bits are not decoded"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "s_axil_aresetn"]
