@@ -4,8 +4,10 @@ Snohomish-BRD design review
 The plan was reviewed before any design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each finding below was shown
 with a failing case, and the plan was fixed as stated. No requirement was eased.
-Findings 28 and later came up while the specification was written, and were
-reviewed in the same way.
+Findings 28 to 30 came up while the specification was written, and were
+reviewed in the same way. Findings 31 to 34 came from a second review of the
+plan after RTL freeze. Finding 28 had already answered a fifth case of that
+review.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
 covers the finding. A dash means that no run covers it yet. Runs are recorded in
@@ -195,7 +197,8 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - The divider gate is also open while the AXI4-Lite domain is in reset, so
        ``clk_div2`` pulses on every ``clk`` edge then. Only ``phase_q`` stops
        while both resets are asserted.
-     - ``reset_axil``, bench start-up in every run
+     - ``reset_axil`` (both resets asserted together in each ``axil_phase``,
+       from non-reset register values), bench start-up in every run
    * - 29
      - The testbench cannot see a bank read or a codeword write, so it cannot
        measure the segment and pilot latencies from the ports.
@@ -212,3 +215,44 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
        The block is about 72,000 placed cells, 44% over the estimate and within the 100,000
        ceiling.
      - ``runs/r01_lane_count.rst``, ``workload``
+   * - 31
+     - A timing phase held in [0, 1) sample covers half a symbol, so a burst whose
+       first symbol lies 1.5 samples in is sampled between symbols whatever the
+       phase.
+     - serious
+     - ``tau`` covers [0, 2) samples. Symbol 255 can then have its base on the
+       last sample, where symbol 254 ends too, so it is computed one cycle later
+       from the tap window. The window works one sample ahead of before, which
+       keeps the 544-cycle bound. The timing is not tracked across segments, so
+       ``tau`` never wraps.
+     - model self-test (a burst at 1.5 samples), ``edges`` (``tau`` 1024, 1536
+       and 2047), ``host`` (latency floor with ``tau`` 2047), ``random``
+   * - 32
+     - The slot hold begins when a codeword's last-flag segment issues, so the
+       next codeword's first segment can start in a free lane while that segment
+       still waits for its terminal, and is added into the old codeword.
+     - serious
+     - The hold begins at the pairing of the last-flag descriptor: each segment
+       counts the slot's pending closes at its pairing and waits for that many
+       drains.
+     - ``ordering`` (last segment held by its terminal in one lane, the next
+       codeword's first segment in the other)
+   * - 33
+     - A discarded last-flag descriptor closes its slot while the slot is still
+       closing for the previous codeword, so the close is lost and the codeword
+       never leaves.
+     - serious
+     - Closes are queued at pairing in descriptor order, those of discarded
+       descriptors included, and each drain takes the queue's head once the
+       slot's segments before it have combined.
+     - ``ordering``, ``backpressure`` (a codeword closed by a discarded
+       descriptor behind one that is draining)
+   * - 34
+     - The ingress drops every beat after ``rst_n`` up to the next ``tlast``, but
+       the channelizer leaves reset with the block, so the first whole segment
+       after every reset is lost.
+     - serious
+     - The first beat after ``rst_n`` starts a segment. A stream that resumes
+       inside a packet fails the framing check and is back in step after it.
+     - ``reset_main`` (first segment after the reset demodulated), ``errors``
+       (a cut packet first), model self-test

@@ -141,9 +141,12 @@ on no other.
    * - No ``tlast`` on the 256th beat
      - Framing error. The segment is discarded and counted. Beats up to and
        including the next ``tlast`` are dropped.
-   * - First beats after ``rst_n``
-     - Dropped up to and including the next ``tlast``, so that the ingress starts
-       on a segment boundary.
+
+The first beat accepted after ``rst_n`` starts a segment. The channelizer's end
+of the stream shares ``rst_n``, so a packet that the reset cuts is discarded on
+both sides and the next packet is whole. A stream that resumes inside a packet
+meets the framing check (``tlast`` on an earlier beat) and is back on a segment
+boundary after that packet.
 
 ``s_axis_smp_tready`` is low while the main domain is in reset, and before the
 first beat of a segment until a sample slot is free in the lane that the segment
@@ -294,21 +297,24 @@ sample has passed the derotator.
    * - 33:18
      - ``phase``
      - Carrier phase at the segment's first sample, in units of 2^-16 cycle
-   * - 43:34
+   * - 44:34
      - ``tau``
-     - Timing phase of symbol 0, in units of 2^-10 sample, 0 to 1023
-   * - 51:44
+     - Timing phase of symbol 0, in units of 2^-10 sample, 0 to 2047 (up to
+       two samples, a whole symbol)
+   * - 52:45
      - ``rate``
      - Samples a symbol, as 2 - ``rate`` / 1024 (1.751 to 2)
-   * - 59:52
+   * - 60:53
      - ``gain``
      - Demapper gain, unsigned, in units of 2^-16
-   * - 63:60
+   * - 63:61
      - reserved
      - Kept as written
 
 The write-back changes ``freq`` and ``phase`` (see the specification) and
-writes the other fields back as read.
+writes the other fields back as read. The timing is not tracked from one segment
+to the next, so every segment of a terminal starts at the ``tau`` that the host
+wrote, and ``tau`` never wraps.
 
 The table has one port. Segment reads and write-backs take it first, and host
 accesses take idle cycles. A terminal is in flight from the pairing of its
@@ -463,8 +469,8 @@ Resets
        are discarded, every codeword slot becomes empty, the counters clear and
        host accesses to the state table complete with SLVERR. The state table
        keeps its contents. The configuration registers keep their values, and
-       ``clk_div2`` and ``axil_phase`` keep running. After release, the ingress
-       drops beats up to and including the next ``tlast``.
+       ``clk_div2`` and ``axil_phase`` keep running. The first beat accepted
+       after release starts a segment.
    * - ``s_axil_aresetn`` alone
      - From the third ``clk`` edge after it is asserted, ``awready``, ``wready``,
        ``arready``, ``bvalid`` and ``rvalid`` are low and the configuration

@@ -47,7 +47,10 @@ domain's reset, so ``clk_div2`` rises at the end of each cycle in which
 ``phase_q`` is high, and on every edge while the AXI4-Lite domain is in reset.
 In the SDC it is a generated clock on the gate's output with edges 1, 2 and 5 of
 ``clk``, and paths between the two clocks are timed as synchronous.
-``phase_q`` is cleared only while both domains are in reset.
+``phase_q`` is cleared only while both domains are in reset. The gate is open
+while the AXI4-Lite domain is in reset whatever ``phase_q`` holds, so a reset of
+both domains together still clocks the AXI4-Lite registers into their reset
+values.
 
 ``rst_n`` and ``s_axil_aresetn`` each pass through a two-register synchronizer on
 ``clk`` (``u_clocks.u_main_reset_sync`` and ``u_clocks.u_axil_reset_sync``).
@@ -261,10 +264,16 @@ each index clamped to 0 to 511. For I and Q alike:
 ``z = sat16(((u * mu + 2^10) >>> 11) + b)``
 
 This is the piecewise-parabolic Farrow structure with alpha of one half, with
-``v1`` and ``v2`` kept at twice their value. Because the rate lies between 1.751
-and 2, each sample completes at most one symbol, and symbol ``k`` is computed in
-the cycle after sample ``min(m + 2, 511)`` enters the tap window. The window is
-filled with ``y[0]`` at the first sample of a segment.
+``v1`` and ``v2`` kept at twice their value. ``tau`` covers two samples, a whole
+symbol, so that symbol 0 can be placed anywhere in a symbol period.
+
+Symbol ``k`` is computed in the cycle in which sample ``n_k = min(m + 2, 511)``
+leaves the derotator, with the three samples before it in the tap window.
+Because the rate lies between 1.751 and 2, each sample completes at most one
+symbol, with one exception. A ``tau`` of one sample or more can put the base of
+symbol 255 on sample 511, which also completes symbol 254. Symbol 255 is then
+computed in the next cycle from the window alone, and ``n_255 = 512``. The window
+is filled with ``y[0]`` at the first sample of a segment.
 
 Pilot phase
 ~~~~~~~~~~~
@@ -367,7 +376,7 @@ Timing of one segment
 ---------------------
 
 The cycle table counts from ``s``, the cycle of the segment's first bank read.
-``n_k = min(m_k + 2, 511)`` is the sample that completes symbol ``k``.
+``n_k`` is the sample that completes symbol ``k`` (512 for a symbol 255 based on sample 511).
 
 .. list-table::
    :header-rows: 1
@@ -387,15 +396,15 @@ The cycle table counts from ``s``, the cycle of the segment's first bank read.
    * - Tap window ending at ``y_n``
      - ``s + n + 5``
    * - Taps, ``v1``, ``v2`` and ``mu`` of symbol ``k``
-     - ``s + n_k + 6``
+     - ``s + n_k + 5``
    * - ``v2 mu``
-     - ``s + n_k + 7``
+     - ``s + n_k + 6``
    * - ``u``
-     - ``s + n_k + 8``
+     - ``s + n_k + 7``
    * - ``u mu``
-     - ``s + n_k + 9``
+     - ``s + n_k + 8``
    * - Symbol ``z_k`` (leaves the interpolator)
-     - ``z_k = s + n_k + 10``
+     - ``z_k = s + n_k + 9``
    * - Correlation after pilot 31
      - ``z_31 + 1``
    * - CORDIC start, iteration ``i``
@@ -421,7 +430,7 @@ Pilot latency. The last pilot leaves the interpolator in ``z_31``. Symbol 32 has
 ``z_31 + 17``. It leaves the rotator in ``z_31 + 19``: 19 cycles, within the 28
 allowed.
 
-Segment latency. Symbol 255 has ``m_255 <= 510`` because ``t_255 <= 1023 + 255 * 2048``, so ``n_255 <= 511``,
+Segment latency. Symbol 255 has ``m_255 <= 511`` because ``t_255 <= 2047 + 255 * 2048``, so ``n_255 <= 512``,
 so ``z_255 <= s + 521``. The queue is empty by then (it drains at one a cycle from
 ``z_31 + 17``, well before the segment's end), so ``q_255 = z_255 + 1`` and
 ``r_255 <= s + 524``. The LLRs are ready in ``s + 529``, the word is pending in
@@ -457,7 +466,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``62b121d``. After it, an RTL change needs a reason from a report,
-a review or a failing test, given in its commit message.
+a review or a failing test, given in its commit message. Two changes came from a second review
+of the plan (design review findings 31 and 34): ``tau`` covers a whole symbol, and the ingress
+no longer drops beats after ``rst_n``. The outline stays as frozen (``CORE_SIZE_UM`` in the flow
+settings), although the synthesized area moves a little with such changes.
 
 The outline is fixed with it. The floorplan script sizes it from the synthesized area at 52%
 starting utilization, counting the macros, and an aspect of 1.6:1:

@@ -69,20 +69,20 @@ def make_entry(freq, phase, tau, rate, gain, reserved=0):
         raise ValueError(f"freq {freq} does not fit in 18 bits")
     return (pack(freq & 0x3FFFF, 18, 0, "freq")
             | pack(phase, 16, 18, "phase")
-            | pack(tau, 10, 34, "tau")
-            | pack(rate, 8, 44, "rate")
-            | pack(gain, 8, 52, "gain")
-            | pack(reserved, 4, 60, "reserved"))
+            | pack(tau, 11, 34, "tau")
+            | pack(rate, 8, 45, "rate")
+            | pack(gain, 8, 53, "gain")
+            | pack(reserved, 3, 61, "reserved"))
 
 
 def entry_fields(entry):
     return {
         "freq": signed(entry, 18),
         "phase": (entry >> 18) & 0xFFFF,
-        "tau": (entry >> 34) & 0x3FF,
-        "rate": (entry >> 44) & 0xFF,
-        "gain": (entry >> 52) & 0xFF,
-        "reserved": (entry >> 60) & 0xF,
+        "tau": (entry >> 34) & 0x7FF,
+        "rate": (entry >> 45) & 0xFF,
+        "gain": (entry >> 53) & 0xFF,
+        "reserved": (entry >> 61) & 0x7,
     }
 
 
@@ -337,7 +337,7 @@ class BrdModel:
     def ingress(self, beats, in_step):
         if not in_step:
             self.ingress_beats = []
-            self.ingress_dropping = True
+            self.ingress_dropping = False
 
         for tdata, tuser, tlast in beats:
             if self.ingress_dropping:

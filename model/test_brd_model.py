@@ -109,7 +109,7 @@ def test_pilot_pattern():
 
 def test_interpolate_constant():
     y = [(1234, -567)] * model.SAMPLES
-    for tau, rate in ((0, 0), (517, 77), (1023, 255)):
+    for tau, rate in ((0, 0), (517, 77), (1023, 255), (1536, 3), (2047, 0)):
         z = model.interpolate(y, tau, rate)
         check(f"constant through tau {tau} rate {rate}", z == [(1234, -567)] * 256, z[:3])
 
@@ -141,6 +141,37 @@ def test_interpolate_edges():
     taps = (y[509], y[510], y[511], y[511])
     expected = tuple(model.farrow(*(tap[part] for tap in taps), 1023) for part in (0, 1))
     check("last window clamps to y[511]", z[255] == expected, (z[255], expected))
+
+    z = model.interpolate(y, 2047, 0)
+    taps = (y[510], y[511], y[511], y[511])
+    expected = tuple(model.farrow(*(tap[part] for tap in taps), 1023) for part in (0, 1))
+    check("symbol 255 on sample 511 clamps two taps", z[255] == expected, (z[255], expected))
+    taps = (y[508], y[509], y[510], y[511])
+    expected = tuple(model.farrow(*(tap[part] for tap in taps), 1023) for part in (0, 1))
+    check("symbol 254 on sample 509 needs no clamp", z[254] == expected, (z[254], expected))
+
+
+# A burst whose symbols lie at 1.5 + 2k samples is sampled on its symbols only with tau 1.5
+def test_interpolate_late_burst():
+    symbols = [(1 - 2 * (k * 7 % 3 == 0), 1 - 2 * (k * 5 % 4 < 2)) for k in range(256)]
+
+    def pulse(t):
+        return max(0.0, 1.0 - abs(t))
+
+    y = []
+    for n in range(model.SAMPLES):
+        value = [sum(symbol[part] * pulse((n - 1.5 - 2 * k) / 2) for k, symbol in enumerate(symbols))
+                 for part in (0, 1)]
+        y.append(tuple(int(round(8000 * v)) for v in value))
+    def decided(tau):
+        return sum((zi > 0) == (si > 0) and (zq > 0) == (sq > 0) and min(abs(zi), abs(zq)) > 5000
+                   for (zi, zq), (si, sq) in zip(model.interpolate(y, tau, 0), symbols))
+
+    # Symbol 255 lies at 511.5, past the last sample, where the taps repeat it
+    right = decided(1536)
+    check("tau of 1.5 samples decides symbols 0 to 254", right >= 255, f"{right} of 256")
+    best = max(decided(tau) for tau in range(0, 1024, 16))
+    check("no tau below 1 sample decides half of them", best < 128, f"{best} of 256 at best")
 
 
 def test_interpolate_parabola():
@@ -292,13 +323,13 @@ def test_writeback():
 
 
 def test_fields():
-    entry = model.make_entry(-5, 0xBEEF, 1023, 255, 128, 0xA)
+    entry = model.make_entry(-5, 0xBEEF, 2047, 255, 128, 0x5)
     fields = model.entry_fields(entry)
     check("entry round trip",
-          fields == {"freq": -5, "phase": 0xBEEF, "tau": 1023, "rate": 255, "gain": 128, "reserved": 0xA},
+          fields == {"freq": -5, "phase": 0xBEEF, "tau": 2047, "rate": 255, "gain": 128, "reserved": 0x5},
           fields)
-    check("entry bit positions", entry == (0x3FFFB | 0xBEEF << 18 | 1023 << 34 | 255 << 44
-                                           | 128 << 52 | 0xA << 60), hex(entry))
+    check("entry bit positions", entry == (0x3FFFB | 0xBEEF << 18 | 2047 << 34 | 255 << 45
+                                           | 128 << 53 | 0x5 << 61), hex(entry))
     word = descriptor(0x12, 0x34, 0x56, 1, 5, 1, 2687, 1)
     check("descriptor bit positions",
           word == 0x12 | 0x34 << 8 | 0x56 << 16 | 1 << 24 | 5 << 25 | 1 << 28 | 2687 << 29 | 1 << 41,
@@ -504,9 +535,22 @@ def test_framing():
     closing = [descriptor(1, 50, last=1)]
 
     brd = fresh_model()
-    result = brd.run(good + good, closing, in_step=False)
-    check("first segment after reset dropped", result["counters"]["segments"] == 1
-          and len(brd.segments) == 0 and result["codewords"][0]["words"] == expected, result["counters"])
+    result = brd.run(good, closing, in_step=False)
+    check("first segment after reset kept", result["counters"]["segments"] == 1
+          and result["counters"]["frame"] == 0 and len(brd.segments) == 0
+          and result["codewords"][0]["words"] == expected, result["counters"])
+
+    brd = fresh_model()
+    brd.run(good[:100], [], in_step=True)
+    result = brd.run(good, closing, in_step=False)
+    check("reset discards a partly received segment", result["counters"]["segments"] == 1
+          and result["counters"]["frame"] == 0 and result["codewords"][0]["words"] == expected,
+          result["counters"])
+
+    brd = fresh_model()
+    result = brd.run(good[156:] + good, closing, in_step=False)
+    check("cut packet after reset is a framing error", result["counters"]["frame"] == 1
+          and result["codewords"][0]["words"] == expected, result["counters"])
 
     early = good[:100]
     early[-1] = (early[-1][0], early[-1][1], True)

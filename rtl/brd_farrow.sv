@@ -4,7 +4,7 @@ module brd_farrow (
     input  logic               clk,
     input  logic               main_reset,
 
-    input  logic [9:0]         tau,
+    input  logic [10:0]        tau,
     input  logic [7:0]         rate,
 
     input  logic               derot_valid,
@@ -20,22 +20,22 @@ module brd_farrow (
 );
 
     // Tap window, entry 0 newest
-    logic signed [15:0] window_i_q [4];
-    logic signed [15:0] window_q_q [4];
+    logic signed [15:0] window_i_q [3];
+    logic signed [15:0] window_q_q [3];
     logic               window_valid_q;
     logic [8:0]         window_index_q;
 
     // Symbol timing
     logic [18:0] time_q;
     logic [8:0]  target_q;
-    logic        clamp_q;
+    logic [1:0]  clamp_q;
     logic [7:0]  rate_q;
     logic [7:0]  symbol_index_q;
     logic        symbol_active_q;
 
     logic        due;
     logic [18:0] time_next;
-    logic [9:0]  target_next;
+    logic [8:0]  base_next;
 
     logic signed [15:0] tap_a_i;
     logic signed [15:0] tap_b_i;
@@ -108,7 +108,7 @@ module brd_farrow (
     // Shift the window, filling it with the first sample
     always_ff @(posedge clk) begin
         if (main_reset) begin
-            for (int entry = 0; entry < 4; entry++) begin
+            for (int entry = 0; entry < 3; entry++) begin
                 window_i_q[entry] <= '0;
                 window_q_q[entry] <= '0;
             end
@@ -117,7 +117,7 @@ module brd_farrow (
         end else begin
             window_i_q[0] <= derot_i;
             window_q_q[0] <= derot_q;
-            for (int entry = 1; entry < 4; entry++) begin
+            for (int entry = 1; entry < 3; entry++) begin
                 window_i_q[entry] <= derot_first ? derot_i : window_i_q[entry - 1];
                 window_q_q[entry] <= derot_first ? derot_q : window_q_q[entry - 1];
             end
@@ -126,46 +126,50 @@ module brd_farrow (
         end
     end
 
-    // Find the symbol that this window completes
-    // Symbol k is due when the window ends at sample min(m + 2, 511); past the end the taps move
-    // one place towards the newest sample and the newest repeats.
-    assign due = window_valid_q & symbol_active_q & (window_index_q == target_q);
+    // Find the symbol that the incoming sample completes
+    // Symbol k is due when sample min(m + 2, 511) arrives, with the window one sample behind it,
+    // so target_q holds that sample's index less one. A base m of 510 clamps the last tap. A base
+    // of 511, which a tau of 1 sample or more allows for symbol 255, shares its last sample with
+    // symbol 254, so it is due one cycle later, from the window alone: the window still holds the
+    // segment's end then, even if the next segment starts.
+    assign due = symbol_active_q & (window_index_q == target_q)
+               & (clamp_q == 2'd2 ? window_valid_q : derot_valid & ~derot_first);
     assign time_next = time_q + 19'(12'd2048 - 12'(rate_q));
-    assign target_next = 10'(time_next[18:10]) + 10'd2;
+    assign base_next = time_next[18:10];
 
     always_ff @(posedge clk) begin
         if (main_reset) begin
             time_q <= '0;
             target_q <= '0;
-            clamp_q <= 1'b0;
+            clamp_q <= 2'd0;
             rate_q <= '0;
             symbol_index_q <= '0;
             symbol_active_q <= 1'b0;
         end else if (derot_valid & derot_first) begin
             time_q <= 19'(tau);
-            target_q <= 9'd2;
-            clamp_q <= 1'b0;
+            target_q <= 9'd1 + 9'(tau[10]);
+            clamp_q <= 2'd0;
             rate_q <= rate;
             symbol_index_q <= '0;
             symbol_active_q <= 1'b1;
         end else if (due) begin
             time_q <= time_next;
-            target_q <= target_next[9] ? 9'd511 : target_next[8:0];
-            clamp_q <= target_next[9];
+            target_q <= base_next >= 9'd510 ? base_next : base_next + 9'd1;
+            clamp_q <= base_next == 9'd511 ? 2'd2 : base_next == 9'd510 ? 2'd1 : 2'd0;
             symbol_index_q <= symbol_index_q + 8'd1;
             symbol_active_q <= symbol_index_q != 8'd255;
         end
     end
 
     // Select the taps
-    assign tap_a_i = clamp_q ? window_i_q[2] : window_i_q[3];
-    assign tap_b_i = clamp_q ? window_i_q[1] : window_i_q[2];
-    assign tap_c_i = clamp_q ? window_i_q[0] : window_i_q[1];
-    assign tap_d_i = window_i_q[0];
-    assign tap_a_q = clamp_q ? window_q_q[2] : window_q_q[3];
-    assign tap_b_q = clamp_q ? window_q_q[1] : window_q_q[2];
-    assign tap_c_q = clamp_q ? window_q_q[0] : window_q_q[1];
-    assign tap_d_q = window_q_q[0];
+    assign tap_a_i = clamp_q == 2'd0 ? window_i_q[2] : window_i_q[1];
+    assign tap_b_i = clamp_q == 2'd0 ? window_i_q[1] : window_i_q[0];
+    assign tap_c_i = clamp_q == 2'd1 ? derot_i : window_i_q[0];
+    assign tap_d_i = clamp_q == 2'd2 ? window_i_q[0] : derot_i;
+    assign tap_a_q = clamp_q == 2'd0 ? window_q_q[2] : window_q_q[1];
+    assign tap_b_q = clamp_q == 2'd0 ? window_q_q[1] : window_q_q[0];
+    assign tap_c_q = clamp_q == 2'd1 ? derot_q : window_q_q[0];
+    assign tap_d_q = clamp_q == 2'd2 ? window_q_q[0] : derot_q;
 
     // Form v1 and v2
     always_ff @(posedge clk) begin

@@ -175,7 +175,7 @@ module brd_ingress #(
     // Framing registers
     always_ff @(posedge clk) begin
         if (main_reset) begin
-            drop_q <= 1'b1;
+            drop_q <= 1'b0;
             beat_q <= '0;
             ready_q <= 1'b0;
         end else begin

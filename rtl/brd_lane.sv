@@ -93,7 +93,7 @@ module brd_lane #(
 
     logic signed [17:0] seg_freq;
     logic [15:0]        seg_phase;
-    logic [9:0]         seg_tau;
+    logic [10:0]        seg_tau;
     logic [7:0]         seg_rate;
     logic [7:0]         seg_gain;
 
@@ -248,9 +248,9 @@ module brd_lane #(
 
     assign seg_freq = seg_entry_q[17:0];
     assign seg_phase = seg_entry_q[33:18];
-    assign seg_tau = seg_entry_q[43:34];
-    assign seg_rate = seg_entry_q[51:44];
-    assign seg_gain = seg_entry_q[59:52];
+    assign seg_tau = seg_entry_q[44:34];
+    assign seg_rate = seg_entry_q[52:45];
+    assign seg_gain = seg_entry_q[60:53];
 
     // Track pipeline activity
     // The pipeline runs on the ungated clock. With a clock gate here the bench failed in the

@@ -104,7 +104,9 @@ class Channel:
 def segment_floor(entry):
     fields = model.entry_fields(entry)
     base = (fields["tau"] + (model.SYMBOLS - 1) * (2048 - fields["rate"])) >> 10
-    return min(base + 2, model.SAMPLES - 1) + 23
+    # A base on the last sample completes its symbol one cycle after that sample
+    completing = model.SAMPLES if base == model.SAMPLES - 1 else min(base + 2, model.SAMPLES - 1)
+    return completing + 22
 
 
 class MonitorModel(model.BrdModel):
@@ -154,7 +156,7 @@ class Case:
         self.channels = {}
         self.extra_cycles = 0
 
-    def phase(self, config=NO_CONFIG, in_step=False, sync=1):
+    def phase(self, config=NO_CONFIG, in_step=False, sync=0):
         phase = Phase(config, in_step)
         self.phases.append(phase)
         if sync:
@@ -167,7 +169,7 @@ class Case:
 
     def channel(self, terminal, **fields):
         defaults = dict(freq=self.rng.randint(-4000, 4000), phase=self.rng.randrange(65536),
-                        tau=self.rng.randrange(1024), rate=self.rng.randrange(256),
+                        tau=self.rng.randrange(2048), rate=self.rng.randrange(256),
                         gain=self.rng.randint(70, 160))
         defaults.update(fields)
         channel = Channel(self.rng, **defaults)
@@ -333,9 +335,9 @@ class Case:
         print(f"  {self.name}: {len(self.phases)} phases, {beats} input beats, {outputs} output beats")
 
 
-# Beats that the ingress drops: after rst_n and after a 256th beat without tlast, up to the next tlast
+# Beats that the ingress drops: after a 256th beat without tlast, up to the next tlast
 def dropped_beats(phase):
-    dropping = not phase.in_step
+    dropping = False
     count = 0
     flags = []
     for _, _, _, tlast in phase.beats:
@@ -432,6 +434,10 @@ def build_backpressure(seed):
         tag = case.segment(terminal, QPSK)
         case.descriptor(tag, terminal, QPSK, 7, index == 5, offset)
 
+    # A codeword closed by a discarded descriptor while the decoder pool is slow
+    spare = [t for t in range(256) if t not in case.channels]
+    closing_by_discard(case, spare[:4])
+
     # Phase 1: the decoder pool holds the drain of slot 0 while a second codeword of slot 0 waits
     # for it in one lane. The other lane carries on until the pairing sequence is 126 ahead of the
     # waiting segment, and pairing must then stop, which blocks the sample stream.
@@ -475,6 +481,8 @@ def build_backpressure(seed):
 
 def build_errors(seed):
     case = Case("errors", seed)
+
+    # The tail of a cut packet first, which the framing check discards
     case.phase(CONFIG_DEFAULT, sync=7)
     terminals = [20, 21, 22, 23]
     for terminal in terminals:
@@ -681,9 +689,38 @@ def build_ordering(seed):
         case.descriptor(tag, spare, QPSK, spare_slot, 1, 0)
         closers.append(closer)
 
+    # The next codeword of a slot waits for the drain of the previous one, from the pairing of the
+    # previous one's last-flag segment: X takes slot 3 from terminal 76, then from 77 twice, so that
+    # its last segment waits in one lane for its terminal while the other lane is free for the first
+    # segment of Y. Y must not start before X has drained, or its LLRs would be added to X's.
+    for terminal in (76, 77, 78, 79):
+        case.channel(terminal, gain=case.rng.randint(150, 230))
+    for index, (terminal, offset, last) in enumerate([(76, 0, 0), (77, 448, 0), (77, 896, 1), (78, 0, 0),
+                                                       (79, 448, 1)]):
+        tag = case.segment(terminal, QPSK, gap=idle if index == 0 else 0)
+        case.descriptor(tag, terminal, QPSK, 3, last, offset)
+
+    closing_by_discard(case, range(80, 84), gap=idle)
     case.evaluate()
     check_order_sensitive(case, closers)
     return case
+
+
+# A discarded last-flag descriptor closes its codeword in its turn: X is complete in slot 3 and
+# drains, Y's first segment waits for that drain, Y's last descriptor has a reserved bit set, and Z
+# follows in slot 3. The codewords leave as X, Y with its missing LLRs zero, then Z.
+def closing_by_discard(case, terminals, gap=0):
+    first, waiting, discarded, after = terminals
+    for terminal in terminals:
+        case.channel(terminal)
+    tag = case.segment(first, QPSK, gap=gap)
+    case.descriptor(tag, first, QPSK, 3, 1, 0)
+    tag = case.segment(waiting, QPSK)
+    case.descriptor(tag, waiting, QPSK, 3, 0, 0)
+    tag = case.segment(discarded, QPSK)
+    case.descriptor(tag, discarded, QPSK, 3, 1, 448, reserved=1)
+    tag = case.segment(after, QPSK)
+    case.descriptor(tag, after, QPSK, 3, 1, 0)
 
 
 # Each overlap chain must give another codeword if E and F were added in the wrong order.
@@ -772,8 +809,12 @@ def build_edges(seed):
         87: dict(tau=600, rate=60, phase_error=32768),
         88: dict(tau=100, rate=100, freq=(1 << 17) - 1, freq_error=0, phase_error=-2500, gain=255),
         89: dict(tau=900, rate=200, freq=-(1 << 17), freq_error=0, phase_error=2500),
-        90: dict(tau=1023, rate=1, phase=65535, reserved=0xA),
+        90: dict(tau=1023, rate=1, phase=65535, reserved=0x5),
         91: dict(tau=1, rate=254, gain=1),
+        94: dict(tau=2047, rate=0),
+        95: dict(tau=1024, rate=0),
+        96: dict(tau=1536, rate=3),
+        97: dict(tau=2047, rate=255),
     }
     for terminal, fields in channels.items():
         case.channel(terminal, **fields)
@@ -785,6 +826,7 @@ def build_edges(seed):
         (87, QPSK, 3, 0, 0), (88, QPSK, 3, 448, 0), (89, PSK8, 3, 1344, 0), (88, PSK8, 3, 672, 1),
         (89, QPSK, 4, 2240, 0), (90, PSK8, 4, 0, 0), (91, QPSK, 4, 900, 0), (90, QPSK, 4, 1792, 1),
         (80, PSK8, 5, 2016, 1),
+        (94, QPSK, 7, 0, 0), (95, PSK8, 7, 448, 0), (96, QPSK, 7, 1344, 0), (97, PSK8, 7, 1792, 1),
     ]
     for index, (terminal, modulation, cw_slot, offset, last) in enumerate(plan):
         tag = case.segment(terminal, modulation, zero=(index == 7),
@@ -857,8 +899,10 @@ def build_reset_main(seed):
     case.phases[0].prefix = True
     case.phases[0].counters = None
 
-    # Fresh traffic after the reset, led by a sync beat and a gap for the table reload
-    phase = case.phase(NO_CONFIG, sync=5)
+    # Fresh traffic after the reset, after a gap for the table reload
+    # The neighbours leave reset with the block, so the first beat starts a segment, and that
+    # segment must be demodulated.
+    phase = case.phase(NO_CONFIG)
     case.reload(terminals)
     plan = [(100, QPSK, 0, 0), (101, PSK8, 0, 672), (102, QPSK, 1, 0), (100, QPSK, 0, 2240),
             (103, PSK8, 1, 1344), (104, QPSK, 2, 0), (101, PSK8, 0, 1344), (105, QPSK, 1, 2240)]
@@ -964,7 +1008,7 @@ def build_host(seed):
     for index, (terminal, offset) in enumerate(zip(racers, race_offsets)):
         case.channel(terminal)
         fresh[terminal] = Channel(case.rng, freq=case.rng.randint(-4000, 4000),
-                                  phase=case.rng.randrange(65536), tau=case.rng.randrange(1024),
+                                  phase=case.rng.randrange(65536), tau=case.rng.randrange(2048),
                                   rate=case.rng.randrange(256), gain=case.rng.randint(70, 160)).entry
         modulation = QPSK if index % 2 == 0 else PSK8
         tag = case.segment(terminal, modulation, gap=300)
@@ -974,12 +1018,12 @@ def build_host(seed):
 
     # Phases 5 and 6: one segment each, after idle, so that each lane in turn is alone. Lanes
     # alternate, since the next slot is taken as soon as a segment's first beat arrives. Symbol 255
-    # of each ends on sample 511, which makes the latency floor 534 cycles.
+    # of each has its base on sample 511, which makes the latency floor 534 cycles.
     for terminal in (168, 169):
         phase = case.phase(CONFIG_DEFAULT, in_step=True, sync=0)
         phase.no_wait = True
         phase.clear = 0xC0
-        case.channel(terminal, tau=1023, rate=0)
+        case.channel(terminal, tau=2047, rate=0)
         tag = case.segment(terminal, QPSK, gap=300)
         case.descriptor(tag, terminal, QPSK, 5, 1, 448)
     lone = [168, 169]
@@ -1089,7 +1133,7 @@ def build_saturation(seed):
 
     # Phase 0: a complete segment that no descriptor pairs, so that the bench's flood of older
     # descriptors meets it at the head of the queue
-    case.phase(CONFIG_DEFAULT, sync=1)
+    case.phase(CONFIG_DEFAULT)
     case.channel(230)
     held = case.segment(230, QPSK, tag=(200, 77))
     case.markers = [held[0] | held[1] << 8, 0, 0]
