@@ -18,14 +18,12 @@ set lane_slice_columns {
     u_farrow.window_i_q[0][%d] 0 15
     u_farrow.window_i_q[1][%d] 0 15
     u_farrow.window_i_q[2][%d] 0 15
-    u_farrow.window_i_q[3][%d] 0 15
-  } 64}
+  } 48}
   {window_q {
     u_farrow.window_q_q[0][%d] 0 15
     u_farrow.window_q_q[1][%d] 0 15
     u_farrow.window_q_q[2][%d] 0 15
-    u_farrow.window_q_q[3][%d] 0 15
-  } 64}
+  } 48}
 
   {taps_i {
     u_farrow.taps_b_i_q[%d] 0 15
