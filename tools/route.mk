@@ -33,7 +33,7 @@ FINAL_INPUTS := $(FLOW_STAMPS)/route.hash $(ROUTE_SCRIPTS)/final_rc.tcl
 # within this much of met
 ROUTE_GATE_WNS_PS ?= -30
 
-.PHONY: cts grt route final clock-report routed-timing routed-image route-force
+.PHONY: cts grt route final clock-report routed-timing routed-image views route-force
 
 # Hash a stage's inputs and the values of its settings
 # The settings as the flow resolves them are kept beside the hash, so that a
@@ -166,3 +166,27 @@ routed-timing: $(FLOW_STAMPS)/final.done
 	  grep "^routed timing:" $(FLOW_DIR)/routed_timing_$$mode.log | grep -v format || \
 	    { echo "routed-timing: no figures for $$mode, see $(FLOW_DIR)/routed_timing_$$mode.log"; exit 1; }; \
 	done
+
+# Write the hand-off views under build/flow/views
+# One Liberty model a corner, each corner in a session of its own, and the abstract with the
+# typical one; the netlist, parasitics, GDS and constraints are copied beside them.
+VIEWS_DIR := $(FLOW_DIR)/views
+views: $(FLOW_STAMPS)/final.done
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	@for corner in slow fast typical; do \
+	  case $$corner in slow) libs="$(call report_libs,SS)";; fast) libs="$(call report_libs,FF)";; \
+	    typical) libs="$(call report_libs,TT)";; esac; \
+	  VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef VIEWS_SDC=$(PROJECT_DIR)/constraints/views.sdc \
+	    VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR) -exit -no_init -threads 4 $(ROUTE_SCRIPTS)/views.tcl \
+	    > $(VIEWS_DIR)/views_$$corner.log 2>&1; \
+	  grep "^views:" $(VIEWS_DIR)/views_$$corner.log; \
+	  grep -q "^views: wrote snohomish_brd_$$corner.lib" $(VIEWS_DIR)/views_$$corner.log || \
+	    { echo "views: no $$corner model, see $(VIEWS_DIR)/views_$$corner.log"; exit 1; }; \
+	done
+	test -s $(VIEWS_DIR)/snohomish_brd.lef
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/snohomish_brd.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/snohomish_brd.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/snohomish_brd.gds
+	cp $(addprefix $(PROJECT_DIR)/constraints/,func.sdc shift.sdc views.sdc) $(VIEWS_DIR)/
+	@echo "views: written to $(VIEWS_DIR)"
