@@ -83,7 +83,8 @@ project-checks: final
 	  "clock_report=$(MAKE) --no-print-directory clock-report" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL).def" \
 	  "supply=CHECK_LEFS='$(ASAP7_LEFS)' CHECK_DEF=$(FINAL).def openroad -exit -no_init scripts/check_supply.tcl" \
-	  "slvt_share=openroad -exit -no_init build/check_slvt_final.tcl"
+	  "slvt_share=openroad -exit -no_init build/check_slvt_final.tcl" \
+	  "views_top=$(MAKE) --no-print-directory views-top"
 
 # Rebuild to GDS and sign off in full, both modes, then the project's checks
 signoff: final

@@ -40,3 +40,25 @@ missing tool, file or report) fails as well.
      - Every output beat, counter and state entry against the model, protocol rules and the
        latency monitors
      - Corrupted expected beats, counters and entries, and RTL copies with single faults
+   * - ``tools/scan_shift.sh``
+     - A pattern shifted into every chain of the netlist comes out after the chain's length
+     - A placed netlist with one chain cut, and one with a flop skipped in a chain (chain 7
+       broken in both)
+   * - ``tools/netlist_reset_sim.sh``
+     - After both resets from unknown register contents, no control output is unknown and
+       ``ID`` and ``CONFIG`` read their reset values
+     - A placed netlist with one flop's D input left open (``s_axis_dsc_tready`` unknown), and
+       one with a read data bit unknown
+   * - ``scripts/clock_report.tcl``
+     - Clock insertion and skew from the routed database and its parasitics, one corner a
+       session, against 350, 420 and 80 ps
+     - An insertion limit of 200 ps (235.5 ps at SS reported as over)
+   * - ``make views-top``
+     - The timing models of each corner, with a top-level register on every timed pin and
+       the integration notes' AXI4-Lite exceptions, meet setup and hold
+     - Top-level registers clocked 176 ps late against the model's ideal clock, which
+       failed hold by 79.1 ps at SS
+   * - ``reset_axil`` joint resets, ``reset_main``, ``edges``
+     - The second review's cases 1, 5 and 2 (design review findings 28, 34 and 31)
+     - RTL copies with the plan's divider enable, the drop after ``rst_n`` and a 10-bit
+       ``tau`` (run r07)

@@ -4,9 +4,33 @@ Snohomish-BRD integration notes
 Snohomish-BRD is one hardened block that you place eight times on the gateway die, one
 instance per channelizer output, with every instance's codeword stream going to the shared
 decoder pool. These notes give what the top level must do for the block to work as the
-interface document describes. The block's own behaviour is in the interface document, and its
-hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF and SDC) come from the layout
-flow.
+interface document describes. The block's own behaviour is in the interface document.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block to ``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``snohomish_brd.gds``, ``snohomish_brd.lef``
+     - Layout and its abstract, with the supply pins on the M9 straps
+   * - ``snohomish_brd_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - Timing models at SS, FF and TT, each written in a session with only that
+       corner loaded
+   * - ``snohomish_brd.v``, ``snohomish_brd.spef``
+     - Final netlist and its extracted parasitics
+   * - ``func.sdc``, ``shift.sdc``
+     - The block's constraints in each mode
+   * - ``views.sdc``
+     - The constraints that the timing models were written from
+
+The timing models carry the clock tree's latency in their arcs. They were written without
+drivers, loads, uncertainty or global derates, so apply your own at the top level. The
+memories' 10% derate is already in them.
 
 Clock
 -----
@@ -28,7 +52,9 @@ Resets
 ``rst_n`` is the reset of the block's main domain and also of the neighbours' ends of the sample,
 descriptor and codeword streams. Tie those together at the top level, so that a packet that the
 reset cuts is discarded on both sides: the decoder pool must drop a codeword without ``tlast``
-when ``rst_n`` falls. ``s_axil_aresetn`` is the AXI4-Lite domain's reset and can be driven from
+when ``rst_n`` falls, and the channelizer must start a whole segment after it, because the block
+takes the first beat after the reset as the first beat of a segment. ``s_axil_aresetn`` is the
+AXI4-Lite domain's reset and can be driven from
 the configuration bus's own reset. Both are asynchronous to ``clk`` at the block's pins and are
 synchronized inside. Keep ``clk`` running while either is asserted, and hold each for at least
 four ``clk`` cycles.
