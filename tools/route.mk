@@ -33,7 +33,7 @@ FINAL_INPUTS := $(FLOW_STAMPS)/route.hash $(ROUTE_SCRIPTS)/final_rc.tcl
 # within this much of met
 ROUTE_GATE_WNS_PS ?= -30
 
-.PHONY: cts grt route final clock-report routed-timing routed-image views route-force
+.PHONY: cts grt route final clock-report routed-timing routed-image views views-top route-force
 
 # Hash a stage's inputs and the values of its settings
 # The settings as the flow resolves them are kept beside the hash, so that a
@@ -190,3 +190,23 @@ views: $(FLOW_STAMPS)/final.done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/snohomish_brd.gds
 	cp $(addprefix $(PROJECT_DIR)/constraints/,func.sdc shift.sdc views.sdc) $(VIEWS_DIR)/
 	@echo "views: written to $(VIEWS_DIR)"
+
+# Time the views at a top level: a register on every timed pin, with the AXI4-Lite exceptions of
+# the integration notes, one corner a session
+VIEWS_TOP_DIR := $(FLOW_DIR)/views_top
+views-top: views
+	@rm -rf $(VIEWS_TOP_DIR) && mkdir -p $(VIEWS_TOP_DIR)
+	@failed=0; \
+	for corner in slow fast typical; do \
+	  case $$corner in slow) libs="$(call report_libs,SS)";; fast) libs="$(call report_libs,FF)";; \
+	    typical) libs="$(call report_libs,TT)";; esac; \
+	  python3 $(PROJECT_DIR)/scripts/views_top.py $(VIEWS_DIR)/snohomish_brd.v \
+	    $(VIEWS_DIR)/snohomish_brd_$$corner.lib $(VIEWS_TOP_DIR)/top_$$corner || { failed=1; continue; }; \
+	  VIEWS_TOP_CORNER=$$corner VIEWS_TOP_LIBS="$$libs" VIEWS_TOP_MODEL=$(VIEWS_DIR)/snohomish_brd_$$corner.lib \
+	    VIEWS_TOP_NETLIST=$(VIEWS_TOP_DIR)/top_$$corner.v VIEWS_TOP_SDC=$(VIEWS_TOP_DIR)/top_$$corner.sdc \
+	    $(LAYPNR) -exit -no_init -threads 4 $(PROJECT_DIR)/scripts/views_top.tcl \
+	    > $(VIEWS_TOP_DIR)/$$corner.log 2>&1; \
+	  grep "^views_top:" $(VIEWS_TOP_DIR)/$$corner.log; \
+	  grep -q "^views_top: PASS, $$corner" $(VIEWS_TOP_DIR)/$$corner.log || failed=1; \
+	done; \
+	test $$failed -eq 0 || { echo "views-top: failed, see $(VIEWS_TOP_DIR)"; exit 1; }
