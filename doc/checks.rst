@@ -28,7 +28,8 @@ missing tool, file or report) fails as well.
      - Utilization, keep-outs, macro orientation and grid, pin edges, routing layers, scan
        chains, and the lane slices' sites, order and pitch
      - A DEF with a bank mirrored and a scan pin moved; a DEF with one slice register moved;
-       a slice definition with two columns swapped
+       a slice definition with two columns swapped; a chain table with one chain's length,
+       or its inversion parity, changed
    * - ``scripts/check_supply.tcl``
      - Every instance supply pin is on a supply net, and the nets have grid shapes and pins
      - A DEF with a bank's VDD pin taken off its net; its first real run also found 1,368 open

@@ -125,7 +125,8 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - serious
      - The integration notes give the top-level constraint, two ``clk`` cycles
        for setup and one for hold, qualified by ``axil_phase``.
-     - integration notes; a top-level timing run of the views is still to come
+     - integration notes; ``make views-top`` (the views of run r08 at a top level with
+       those exceptions, every corner)
    * - 17
      - A main reset cuts a codeword packet at the decoder pool.
      - minor

@@ -389,6 +389,8 @@ proc check_design {} {
   report [expr {$scan_flops == $chained}] "scan flops in chains" "$chained of $scan_flops"
 
   # Compare with the chain table of the flow
+  # Lengths must match and inversions only in parity: repair after stitching may put a pair of
+  # inverters into a chain's path, which shifts the same data.
   if {[info exists ::env(CHECK_SCAN_CHAINS)] && $::env(CHECK_SCAN_CHAINS) ne ""} {
     set table [open $::env(CHECK_SCAN_CHAINS)]
     set mismatches {}
@@ -396,14 +398,16 @@ proc check_design {} {
     foreach line [split [read $table] "\n"] {
       if {[regexp {^\s*(\d+)\s+\S+\s+(\d+)\s+(\d+)} $line -> index length inversions]} {
         incr rows
-        if {![dict exists $chains $index] || [dict get $chains $index] ne [list $length $inversions]} {
+        if {![dict exists $chains $index]
+            || [lindex [dict get $chains $index] 0] != $length
+            || ([lindex [dict get $chains $index] 1] - $inversions) % 2 != 0} {
           lappend mismatches $index
         }
       }
     }
     close $table
     report [expr {$rows == [dict size $chains] && [llength $mismatches] == 0}] "scan chain table" \
-      "$rows rows in $::env(CHECK_SCAN_CHAINS)[expr {[llength $mismatches] ? ", differ on chains $mismatches" : ", equal to the traced chains"}]"
+      "$rows rows in $::env(CHECK_SCAN_CHAINS)[expr {[llength $mismatches] ? ", differ on chains $mismatches" : ", equal to the traced chains in length and inversion parity"}]"
   }
 
   # Check the lane slice columns
