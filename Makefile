@@ -14,8 +14,27 @@ include tools/flow.mk
 include tools/pnr.mk
 -include tools/route.mk
 
-.PHONY: ci model-test cases cases-check lint bench function early check-place check-supply check-slvt \
+.PHONY: ci model model-test cases cases-check lint bench function early check-place check-supply check-slvt \
   signoff project-checks
+
+# Model-check the codeword-slot ordering, outside CI
+MODEL_SECONDS ?= 300
+model:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed"; exit 1; }
+	@mkdir -p build/murphi
+	@for name in ordering_messages ordering_pipeline; do \
+	  echo "model: checking $$name"; \
+	  rumur --threads 4 --pack-state off --output build/murphi/$$name.c model/$$name.m || exit 1; \
+	  gcc -O2 -mcx16 -o build/murphi/$$name build/murphi/$$name.c -lpthread || exit 1; \
+	  timeout $(MODEL_SECONDS) build/murphi/$$name > build/murphi/$$name.log 2>&1; status=$$?; \
+	  grep -v '^[[:space:]]*thread' build/murphi/$$name.log | tail -n 12; \
+	  if [ $$status -eq 124 ]; then echo "model: $$name ran past $(MODEL_SECONDS) s"; exit 1; fi; \
+	  if [ $$status -ne 0 ]; then echo "model: $$name failed with status $$status"; exit 1; fi; \
+	  grep -q 'No error found' build/murphi/$$name.log \
+	    && grep -Eq '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' build/murphi/$$name.log \
+	    || { echo "model: $$name gave no result that could be read"; exit 1; }; \
+	done
+	@echo "model: both models passed"
 
 # Check the reference model
 model-test:
@@ -87,6 +106,6 @@ project-checks: final
 	  "views_top=$(MAKE) --no-print-directory views-top"
 
 # Rebuild to GDS and sign off in full, both modes, then the project's checks
-signoff: final
+signoff: synth final
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full; status=$$?; \
 	  $(MAKE) --no-print-directory project-checks || status=1; exit $$status

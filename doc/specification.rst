@@ -372,6 +372,168 @@ in its frame positions, while fewer than four words are in its output queue or
 on their way, and sends each word as two beats. When the last word's data has
 arrived, the slot's flags are cleared and the drain ends.
 
+Ordering models
+---------------
+
+Two Murphi models check the rules that order segments and codewords on the
+codeword slots. ``model/ordering_messages.m`` describes the protocol as events
+between the scheduler, the lanes and the egress. ``model/ordering_pipeline.m``
+steps the scheduler's registers one clock cycle at a time, with the same-cycle
+rules of the sections "Pairing and the segment table", "Combiner" and "Egress".
+``make model`` builds both with rumur, runs each for at most 300 s on four
+threads, and fails on any error, a time-out, a missing rumur or a result that it
+cannot read. It is not part of CI.
+
+Both models run an endless descriptor stream. Each descriptor is either paired
+into a lane, with a free choice of lane, terminal, codeword slot, LLR position and
+``last`` bit, or discarded with ``last`` set. Age order comes from the order of
+the tables and of the pairings, so no sequence number has to be stored. A ghost
+copy of the sequential meaning of the reference model travels with each entry
+and each close: the number of undrained codewords of its slot ahead of it, the
+number of older write-backs of its terminal still missing, and the number of
+undrained closes ahead of a close. The checks are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Ownership
+     - A segment combines only when every earlier codeword of its slot has
+       drained.
+   * - Order of contributions
+     - When a segment combines, every older segment of the same codeword at its
+       position has combined.
+   * - Codeword content
+     - When the egress reads a position, every segment of that codeword at that
+       position has combined. With the two checks above, the codeword equals the
+       sequential result, and a position that no segment wrote reads as zero.
+   * - Codeword order
+     - A drain starts only for the oldest undrained close of all slots.
+   * - State table order
+     - A state read and a write-back happen only when every older segment of the
+       terminal has written back.
+   * - Progress
+     - The model may stop the descriptors at any time. From then on every step
+       moves work forward, so a state in which nothing can move and work is
+       left is a deadlock, which the checker reports. Every segment therefore
+       combines and every close drains once the descriptors stop, and the
+       decoder pool may stall for any time but not forever.
+
+The message model also asserts at each receiver that the event is one it
+expects: a start into a full start register, a write-back or combined flag
+without a matching entry, a close into a full closing queue, and a drain end
+without a pending close are errors. The cycle model also checks that each
+``drain_wait`` equals the number of undrained codewords ahead of its entry.
+
+Sizes and results
+~~~~~~~~~~~~~~~~~
+
+Both models have two lanes, two codeword slots, two terminals, two LLR positions,
+segment tables of two entries per lane, a closing queue of two entries, and at
+most three segments in the tables at once. The figures are from one run of
+``make model`` (run r09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``ordering_messages``
+     - 881,002
+     - 2,664,812
+     - 8 s
+     - No error
+   * - ``ordering_pipeline``
+     - 10,028,988
+     - 36,321,859
+     - 228 s
+     - No error
+
+Two cover properties show that the cases raised in review are reached. In the
+first, a segment of the closed codeword X waits in one lane for an older segment
+of its terminal to write back, while a segment of the next codeword Y in the same
+slot is the next to start in the other lane. In the second, a discarded
+descriptor with ``last`` set closes Y while the slot still holds X, and a segment
+of the codeword after Y has been paired. The run hit them 7,680 and 18,904 times
+in the message model and 94,208 and 410,688 times in the cycle model.
+
+Choices the specification leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models take these rules. The RTL follows each of them.
+
+- A lane's next state read waits until the lane has taken its start register.
+  Otherwise a second start would overwrite the first.
+- Every pairing waits while the closing queue is full, whether or not the
+  descriptor closes a codeword.
+- A full segment table and a full closing queue are judged on the registers.
+  An entry that leaves or a close that the egress takes in the same cycle does
+  not make room until the next cycle.
+- The interlocks and the egress check read the flags as registered. A
+  written-back or combined flag set in a cycle counts from the next cycle, and a
+  state read issued in that next cycle sees the write.
+- The egress holds one drain at a time and takes the next close no earlier than
+  the cycle after a drain ends, so that it sees the count-down of that drain.
+  If it took the close in the same cycle, the next codeword's entries would still
+  show a ``drain_wait`` of one and that codeword would drain without them. No
+  model was run with this variant.
+- The started flag is set in the cycle of the state read.
+- An entry leaves in the cycle after it is seen written back and combined.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sequence numbers modulo 256 and the pairing wait at 126 ahead. The models use
+  the exact pairing order.
+- The ingress, its sample slots and backlog, and segments discarded at pairing,
+  which add nothing and close nothing.
+- LLR values and saturation. A codeword's content is which segments added at
+  each position, in which order.
+- Word staging, the pending register, the same-frame bypass and the memory
+  frame. A segment's combine is one event, and each segment covers one of the
+  two positions, so two ranges either are the same or are disjoint. Partly
+  overlapping ranges are not modelled.
+- A fourth segment in the tables. Three are enough for both review cases.
+- The lane's timing. A lane takes its start register only after its previous
+  segment has written back (the lane reads the next segment one cycle before
+  that write-back), and a segment combines only after its write-back, which the
+  timing table of the specification gives (``s + 513`` against at least
+  ``s + 529``).
+- The egress frame and the two beats of a word. The cycle model reads one word
+  a cycle into an output queue of one word, and the decoder pool's tready is free.
+- Host commands to the state table, resets, and the terminal in ``tuser``.
+
+A larger cycle model, with an output queue of two words or two stages between
+the lane's read request and write-back, did not finish in five minutes and
+was cut back to the sizes above.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Neither model found a counterexample against the specification.
+
+Each model was run once on a changed copy to show that it fails.
+
+- Message model without the close of a discarded descriptor. A discarded
+  descriptor with ``last`` set closes nothing. The checker found, in 76,407
+  states: two segments of slot 1 are paired, each with ``last`` set; the first
+  starts, writes back and combines, and its codeword starts to drain; a
+  discarded descriptor with ``last`` set closes slot 0, which holds nothing; a
+  segment of slot 0 is then paired, starts, writes back and combines. It
+  combines while the empty codeword of slot 0, which should leave as all zeros
+  after the two codewords of slot 1, has not drained.
+- Cycle model with ``drain_wait`` taken at the state read. A segment starts only
+  when its slot has no pending close at the read, and its ``drain_wait`` is
+  loaded then. The checker found, in 35 states, that the ``drain_wait`` of the
+  second segment paired into a closed slot is zero while a codeword is ahead of
+  it. With that invariant taken out it found, in 72 states, a deadlock: a
+  segment with ``last`` set is paired, so its own close is pending, and it can
+  never start, while the egress waits for it to combine.
+
 Timing of one segment
 ---------------------
 
