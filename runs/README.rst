@@ -80,3 +80,33 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - 0 after detailed routing
      - 10,208
      - ``r06_routed_subset.rst``
+   * - r07
+     - ``b60be5d``
+     - bench, cases of the second review
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r07_review_cases.rst``
+   * - r08
+     - ``33b873a``
+     - GDS, whole sign-off in both modes, project checks
+     - +37.5 (extracted)
+     - 0
+     - +9.9 at FF
+     - none
+     - 0 after detailed routing
+     - 10,223
+     - ``r08_whole_signoff.rst``
+   * - r09
+     - ``c2db6d4``
+     - model check of the slot ordering
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r09_ordering_models.rst``

@@ -9,36 +9,44 @@ times on the gateway die.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed design of run r05 (OpenROAD's `save_image` of the final DEF, reduced).
+The picture is the routed design of run r08 (OpenROAD's `save_image` of the final DEF, reduced).
 The macros form one row: four sample banks in facing pairs at the west, the state table in the middle and the two
 codeword memories at the east. Lane 0 lies north of the row and lane 1 south of it.
 
 ## Status
 
-The full RTL at its final size, its testbench and reference model, constraints by mode, and the
-layout flow to GDS are in place, and one whole sign-off run has been made in both modes (r05).
-Its misses are listed in `signoff/pending`, so the block is **not signed off**.
+The full RTL, its testbench and reference model, constraints by mode, and the layout flow to GDS
+are in place. The whole sign-off of run r08 passed every check in both modes, and the project's
+own checks passed on the same layout. `signoff/pending` had rows left for checks that no longer
+failed, so that run's verdict was FAIL. The rows are gone, and `make signoff` from a clean
+checkout gives the verdict of record (run r10).
 
 RTL freeze is declared at commit `62b121d`. After it, an RTL change needs a reason from a report,
-a review or a failing test. The outline at freeze, from the floorplan script at 52% starting
-utilization and a 1.6:1 aspect, is a core of 252.882 x 158.220 um (40,011.0 um2) and a die of
-257.202 x 162.540 um (41,805.6 um2).
+a review or a failing test. Two changes followed a second review of the plan (design review
+findings 31 and 34). The outline is held at its size at freeze, from the floorplan script at 52%
+starting utilization and a 1.6:1 aspect: a core of 252.882 x 158.220 um (40,011.0 um2) and a die
+of 257.202 x 162.540 um (41,805.6 um2).
 
-| Target | Limit | Measured | Commit, run |
+| Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | +35.1 ps WNS, routed and extracted | r06 |
-| Hold at SS and FF | slack >= 0 | +10.2 ps at FF, every mode and corner | r06 |
-| Samples a cycle, sustained | >= 2.0 | 2.0 | `6156203`, r02 |
-| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | `6156203`, r02 |
-| Pilot end to first corrected data symbol | <= 28 cycles | 19 | `6156203`, r02 |
-| Placed cells | about 50,000 | 67,928 (see r01) | `58cd240`, r03 |
-| Starting utilization, aspect | 52%, about 1.6:1 | 52.0%, 1.600:1 (core 252.3 x 157.7 um) | `58cd240`, r03 |
-| SLVT share | <= 28% of cells | 5.8% | `58cd240`, r03 |
-| Scan chains | 32, <= 500 flops each | 32, 183 to 346 flops | `58cd240`, r03 |
-| Lane slices | every register on its site, order and pitch | 1,908 registers in 19 columns a lane, pitch 105.3 um, after placement | `da6cbd9`, r04 |
-| Coverage of lines and branches | >= 90% | 100% with one exclusion (99.8% without) | `83304dc` |
-| Clock insertion, skew | 350 / 420 ps, 80 ps | 235.4 / 217.0 ps, skew 51.9 ps at SS | r06 |
-| Static IR drop | <= 3% a rail | not yet run by sign-off; the flow's own estimate reads about 10% | r06 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | +37.5 ps WNS, routed and extracted | r08 |
+| Hold at SS and FF | slack >= 0 | +9.9 ps at FF, every mode and corner | r08 |
+| Samples a cycle, sustained | >= 2.0 | 2.0 | r08 |
+| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r08 |
+| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r08 |
+| Placed cells | about 50,000 | 71,511 standard cells after routing (see r01) | r08 |
+| Starting utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.598:1 (outline as frozen) | r08 |
+| SLVT share | <= 28% of cells | 4.96% | r08 |
+| Scan chains | 32, <= 500 flops each | 32, 183 to 344 flops, each shifts in the final netlist | r08 |
+| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r08 |
+| Coverage of lines and branches | >= 90% | 100% with one exclusion | r08 |
+| Mutants, all and control | >= 85% and >= 70% | 96.7% and 90% | r08 |
+| Clock insertion, skew | 350 / 420 ps, 80 ps | 242.8 / 234.2 ps maximum, skew 56.4 ps at SS | r08 |
+| Static IR drop | <= 3% a rail | 0.52% VDD, 0.63% VSS at 78.4 mW | r08 |
+| Hand-off views at a top level | setup and hold met | every corner, hold +42.8 ps at FF | r08 |
+
+The IR drop is the block's own, fed from all its M9 straps, which are its supply pins. The top
+level's drop comes on top of it and has the rest of the 3% budget.
 
 The run records are in [runs/](runs/README.rst).
 
@@ -72,7 +80,11 @@ The project's own checks, and how each was seen to fail, are listed in
 
 Other targets: `make bench` runs the eleven bench runs in the two-state simulator, `make synth`,
 `make place` and `make layout-image` run single stages, and `make cases` regenerates the bench
-cases from the model. Stages are redone only when the content of their inputs changes. Build
+cases from the model. `make signoff` rebuilds the layout to GDS, runs the whole sign-off and then
+the project's checks on the final layout. `make views` writes the hand-off views (GDS, LEF, a
+timing model at each corner, netlist, SPEF and SDC) and `make views-top` times them at a top
+level. `make model` model-checks the codeword-slot ordering; it needs rumur (Debian package
+`rumur`) and is not part of CI. Stages are redone only when the content of their inputs changes. Build
 results go to `build/`.
 
 ## Layout of the repository
@@ -81,9 +93,9 @@ results go to `build/`.
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` lists them in order |
 | `tb/` | the top-level testbench, and simulation models of the memories and the clock gate |
-| `model/` | the bit-exact reference model and its self-check |
+| `model/` | the bit-exact reference model and its self-check, and the Murphi models of the slot ordering |
 | `tests/` | the case generator and the cases it writes |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc`, `shift.sdc`, and `views.sdc` for the timing models |
 | `flow/` | layout flow settings and scripts: floorplan, macros, pins, grid, scan, slices |
 | `scripts/` | lint and the project's own checks |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
