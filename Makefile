@@ -19,12 +19,13 @@ include tools/pnr.mk
 
 # Model-check the codeword-slot ordering, outside CI
 MODEL_SECONDS ?= 300
+MODEL_THREADS ?= 8
 model:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed"; exit 1; }
 	@mkdir -p build/murphi
 	@for name in ordering_messages ordering_pipeline; do \
 	  echo "model: checking $$name"; \
-	  rumur --threads 4 --pack-state off --output build/murphi/$$name.c model/$$name.m || exit 1; \
+	  rumur --threads $(MODEL_THREADS) --pack-state off --output build/murphi/$$name.c model/$$name.m || exit 1; \
 	  gcc -O2 -mcx16 -o build/murphi/$$name build/murphi/$$name.c -lpthread || exit 1; \
 	  timeout $(MODEL_SECONDS) build/murphi/$$name > build/murphi/$$name.log 2>&1; status=$$?; \
 	  grep -v '^[[:space:]]*thread' build/murphi/$$name.log | tail -n 12; \

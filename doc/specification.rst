@@ -380,7 +380,7 @@ codeword slots. ``model/ordering_messages.m`` describes the protocol as events
 between the scheduler, the lanes and the egress. ``model/ordering_pipeline.m``
 steps the scheduler's registers one clock cycle at a time, with the same-cycle
 rules of the sections "Pairing and the segment table", "Combiner" and "Egress".
-``make model`` builds both with rumur, runs each for at most 300 s on four
+``make model`` builds both with rumur, runs each for at most 300 s on eight
 threads, and fails on any error, a time-out, a missing rumur or a result that it
 cannot read. It is not part of CI.
 
@@ -432,7 +432,8 @@ Sizes and results
 Both models have two lanes, two codeword slots, two terminals, two LLR positions,
 segment tables of two entries per lane, a closing queue of two entries, and at
 most three segments in the tables at once. The figures are from one run of
-``make model`` (run r09).
+``make model`` on four threads (run r09); on eight, the pipeline model takes
+about 124 s.
 
 .. list-table::
    :header-rows: 1

@@ -28,8 +28,11 @@ empty codeword had not drained (76,407 states), and with ``drain_wait`` taken at
 the cycle model found a wrong ``drain_wait`` in 35 states and, with that invariant taken out, a
 deadlock in 72.
 
-Not checked: the pipeline model needs 228 of its 300 s, so a slower or busier machine can stop
-it. ``make model`` was seen to fail on a 3 s limit; the paths for a missing rumur and an
+The pipeline model needed 228 s on four threads, and 262 s on a second run beside a sign-off run,
+too close to its 300 s limit, so ``make model`` now runs each model on eight threads: 124 s for
+the pipeline model, beside the same sign-off run.
+
+Not checked: ``make model`` was seen to fail on a 3 s limit; the paths for a missing rumur and an
 unreadable result were not tried. The egress taking the next close in the cycle that a drain
 ends was found by reasoning to be wrong, and the RTL does not do it, but no model ran that
 variant.
