@@ -110,3 +110,13 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - \-
      - \-
      - ``r09_ordering_models.rst``
+   * - r10
+     - ``b6fb5f9``
+     - ``make signoff`` from a clean checkout: GDS, whole sign-off, project checks
+     - +37.5 (extracted)
+     - 0
+     - +9.9 at FF
+     - none
+     - 0 after detailed routing
+     - 10,223
+     - ``r10_release_signoff.rst``

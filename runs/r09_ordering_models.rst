@@ -32,7 +32,7 @@ The pipeline model needed 228 s on four threads, and 262 s on a second run besid
 too close to its 300 s limit, so ``make model`` now runs each model on eight threads: 124 s for
 the pipeline model, beside the same sign-off run.
 
-Not checked: ``make model`` was seen to fail on a 3 s limit; the paths for a missing rumur and an
-unreadable result were not tried. The egress taking the next close in the cycle that a drain
+Not checked: ``make model`` was seen to fail on a 3 s limit and without rumur on the path; the path for an
+unreadable result was not tried. The egress taking the next close in the cycle that a drain
 ends was found by reasoning to be wrong, and the RTL does not do it, but no model ran that
 variant.

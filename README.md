@@ -15,11 +15,9 @@ codeword memories at the east. Lane 0 lies north of the row and lane 1 south of 
 
 ## Status
 
-The full RTL, its testbench and reference model, constraints by mode, and the layout flow to GDS
-are in place. The whole sign-off of run r08 passed every check in both modes, and the project's
-own checks passed on the same layout. `signoff/pending` had rows left for checks that no longer
-failed, so that run's verdict was FAIL. The rows are gone, and `make signoff` from a clean
-checkout gives the verdict of record (run r10).
+The block is **signed off**: `make signoff` from a clean checkout rebuilt it to GDS and gave
+`SIGNOFF PASS` in both modes, and every project check passed (run r10, 94 minutes). The
+figures below are from r08, whose DEF r10 rebuilt byte for byte.
 
 RTL freeze is declared at commit `62b121d`. After it, an RTL change needs a reason from a report,
 a review or a failing test. Two changes followed a second review of the plan (design review
