@@ -15,7 +15,7 @@ include tools/pnr.mk
 -include tools/route.mk
 
 .PHONY: ci model model-test cases cases-check lint bench function early check-place check-supply check-slvt \
-  signoff project-checks clock-gating gate-hide ir-activity idle-power
+  signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table
 
 # Model-check the codeword-slot ordering, outside CI
 MODEL_SECONDS ?= 300
@@ -118,6 +118,10 @@ ir-activity:
 	grep -q "^BENCH PASS" $(IR_ACTIVITY_DIR)/workload.log
 	python3 flow/workload_activity.py $(IR_ACTIVITY_DIR)/workload.saif $(IR_ACTIVITY_DIR)/workload_activity.tcl
 
+# Write the abstract's pin table for the integration notes
+pin-table: views
+	python3 scripts/pin_table.py $(VIEWS_DIR)/snohomish_brd.lef doc/pins.rst
+
 # Run the project's own checks on the finished layout
 project-checks: final
 	@printf '%s\n' $(foreach lef,$(ASAP7_LEFS),'read_lef $(lef)') 'read_def $(FINAL).def' \
@@ -130,14 +134,16 @@ project-checks: final
 	  "supply=CHECK_LEFS='$(ASAP7_LEFS)' CHECK_DEF=$(FINAL).def openroad -exit -no_init scripts/check_supply.tcl" \
 	  "slvt_share=openroad -exit -no_init build/check_slvt_final.tcl" \
 	  "views_top=$(MAKE) --no-print-directory views-top" \
+	  "pin_table=python3 scripts/pin_table.py $(VIEWS_DIR)/snohomish_brd.lef --check doc/pins.rst" \
 	  "clock_gating=$(MAKE) --no-print-directory clock-gating" \
 	  "gate_hide=$(MAKE) --no-print-directory gate-hide"
 
 # Rebuild to GDS and sign off in full, both modes, with the project's checks beside it
+SIGNOFF_FLAGS ?=
 signoff: synth final
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: sign-off run in the background, log $(SIGNOFF_OUT)/full.log"
-	@signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & pid=$$!; \
+	@echo "signoff: sign-off run $(SIGNOFF_FLAGS) in the background, log $(SIGNOFF_OUT)/full.log"
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & pid=$$!; \
 	  $(MAKE) --no-print-directory project-checks; checks=$$?; \
 	  wait $$pid; status=$$?; \
 	  grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log; \
@@ -146,3 +152,30 @@ signoff: synth final
 # Power of an idle period on the finished layout
 idle-power: final
 	signoff run signoff/idle_power.toml --only power -j 4 --out $(SIGNOFF_OUT)/idle
+
+# Power and static drop on the workload at the slow and fast corners; sign-off's own run gives TT
+corner-power: final
+	@for corner in ss ff; do \
+	  signoff run signoff/power_$$corner.toml --only power,ir -j 4 --out $(SIGNOFF_OUT)/power_$$corner \
+	    > $(SIGNOFF_OUT)/power_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL|N/A)' $(SIGNOFF_OUT)/power_$$corner.log; \
+	  grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/power_$$corner.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/power_$$corner.log || \
+	    { echo "corner-power: $$corner did not pass, see $(SIGNOFF_OUT)/power_$$corner.log"; exit 1; }; \
+	done
+
+# Release run from a clean checkout: the sign-off with the release bars and the project's checks,
+# then the power at the other corners, with the commit and the run time recorded
+RELEASE_RECORD := $(SIGNOFF_OUT)/release.txt
+release:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
+	@mkdir -p $(SIGNOFF_OUT)
+	@start=$$(date +%s); \
+	{ echo "release: commit $$(git rev-parse HEAD)"; echo "release: started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; } > $(RELEASE_RECORD); \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release; status=$$?; \
+	$(MAKE) --no-print-directory corner-power || status=1; \
+	end=$$(date +%s); \
+	{ echo "release: ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), $$(( (end - start) / 60 )) min $$(( (end - start) % 60 )) s"; \
+	  grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log; cat $(FINAL_CHECKS)/summary.txt; \
+	  grep -h -E '^(PASS|FAIL|N/A)' $(SIGNOFF_OUT)/power_ss.log $(SIGNOFF_OUT)/power_ff.log; \
+	  test $$status -eq 0 && echo "release: PASS" || echo "release: FAIL"; } >> $(RELEASE_RECORD); \
+	cat $(RELEASE_RECORD); exit $$status

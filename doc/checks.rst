@@ -59,6 +59,12 @@ missing tool, file or report) fails as well.
        the integration notes' AXI4-Lite exceptions, meet setup and hold
      - Top-level registers clocked 176 ps late against the model's ideal clock, which
        failed hold by 79.1 ps at SS
+   * - ``scripts/pin_table.py --check`` (``make pin-table`` writes the table)
+     - The committed pin table equals the one written from the hand-off LEF,
+       and every signal pin of the LEF has a shape on exactly one edge of the outline
+     - A LEF copy with ``scan_en`` moved to the north edge, and a table copy with one pin
+       count changed. LEF copies with a pin without a shape, a pin pulled off the edge, a
+       polygon, an unknown statement or a cut-off end failed as well, and so did a missing LEF
    * - ``reset_axil`` joint resets, ``reset_main``, ``edges``
      - The second review's cases 1, 5 and 2 (design review findings 28, 34 and 31)
      - RTL copies with the plan's divider enable, the drop after ``rst_n`` and a 10-bit
