@@ -10,9 +10,11 @@ plan after RTL freeze. Finding 28 had already answered a fifth case of that
 review. Findings G1 to G4 came from a review of the clock gating
 change after the first signed-off layout, with three minor findings (G5 to G7).
 
-The last column names the testbench run (``+test=NAME``) or the flow run that
-covers the finding. A dash means that no run covers it yet. Runs are recorded in
-``runs/``.
+The last column names what covers the finding: a testbench run (``+test=NAME``),
+a project check, a check of the sign-off command, or a recorded run. Runs are
+recorded in ``runs/``, and r13 is the latest signed-off run. The gated layout's
+figures come from run r12, and r13 rebuilt the same layout. Where nothing covers a
+finding, the column says so and names what the fix rests on.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,9 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - serious
      - 512 valid flags in registers, cleared by ``rst_n`` and at the end of a
        drain. A segment waits while its slot holds an earlier codeword.
-     - ``ordering`` (slot reuse), ``reset_main``, four-state simulation (later)
+     - ``ordering`` (slot 5 reused back to back at disjoint offsets), ``reset_main``
+       (slot 0 written again after a reset that left it part-filled), sign-off ``gatesim``
+       from random and all-ones registers and memories (run r13)
    * - 3
      - The egress drains a slot while an earlier segment of the codeword is still
        running.
@@ -77,23 +81,29 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - minor
      - Scan ports are timed against ``clk`` at 445 ps in ``func``, with
        ``scan_en`` held low by case analysis.
-     - ``signoff run --early`` in CI
+     - sign-off ``constrained`` (every clocked port keeps its hold check), in the early
+       run of CI and in run r13
    * - 9
      - Cell area per cell and the hold buffers were underestimated.
      - minor
      - 0.16 um2 a placed cell for the first outline, and the lane count chosen on
        the synthesized count plus 7,000 buffers.
-     - synthesis count (``runs/``)
+     - run r01 (the counts behind the lane count). The gated layout has 70,112
+       standard cells in 9,847 um2 after routing, 0.14 um2 a cell, with 1,685 hold
+       buffers (run r12).
    * - 10
      - A 124-bit register does not fit one column of a 31 um lane band.
      - minor
      - At most 96 bits a column.
-     - CI floorplan check (slice order and pitch)
+     - ``scripts/check_floorplan.tcl`` (slice column widths, at most 96 bits), in CI on
+       the placed layout and in the project checks of run r13
    * - 11
      - A third lane has no place in the floorplan.
      - minor
      - The floorplan serves one or two lanes.
-     - synthesis count (``runs/``)
+     - No test. The fix rests on the flow's slice step, which stops with an error for
+       more than two lanes (``flow/slices.tcl``). Three lanes were only synthesized
+       (run r01).
    * - 12
      - Gaps between a lane's segments are never recovered.
      - serious
@@ -105,46 +115,55 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
        one idle.
      - minor
      - The lane whose queued reads end first gets the segment.
-     - ``workload`` (no lane idles, lanes half a segment apart)
+     - ``workload`` (no stall in the steady window at two samples a cycle, which
+       needs both lanes busy)
    * - 14
      - A discarded segment holds its slot or terminal, and an offset can run past
        its slot.
      - serious
      - Every check, the offset range included, is made at pairing, before any
        interlock or slot bookkeeping.
-     - ``errors``
+     - ``errors`` (misaligned offsets, offsets at and past the codeword end, and
+       reserved bits, each followed by good segments of the same terminal and slot)
    * - 15
      - An earlier overlapping segment that has not started is overtaken, and the
        saturating sum differs (11 against 25).
      - serious
      - A segment waits for every earlier overlapping segment of its slot, started
        or not.
-     - ``ordering``
+     - ``ordering`` (seven overlap chains whose sums differ if E and F are added in
+       the other order)
    * - 16
      - The block's timing views cannot express ``clk_div2``, so the top times
        AXI4-Lite at 889 ps.
      - serious
      - The integration notes give the top-level constraint, two ``clk`` cycles
        for setup and one for hold, qualified by ``axil_phase``.
-     - integration notes; ``make views-top`` (the views of run r12 at a top level with
-       those exceptions, every corner)
+     - integration notes (Clock), and ``make views-top``: the views of the gated layout
+       at a top level with those exceptions, every corner (runs r12 and r13)
    * - 17
      - A main reset cuts a codeword packet at the decoder pool.
      - minor
      - ``rst_n`` also resets the neighbours' ends of the streams.
-     - ``reset_main``
+     - ``reset_main`` (a reset about 50 beats into the third codeword, after which the
+       next codeword starts at its first beat). The decoder pool's end rests on the
+       integration notes (Resets).
    * - 18
      - A host write between a segment's state read and its in-flight mark is
        overwritten by the write-back.
      - minor
      - A terminal is in flight from pairing to write-back.
-     - ``host``
+     - ``host`` (table writes racing the pairing of their terminal's segment, from 40
+       cycles before its last beat to 40 after, each codeword checked against the entry
+       that the write's response implies, and a write to a terminal in flight refused)
    * - 19
      - One-cycle events between the clocks are lost or doubled.
      - serious
      - Main-domain events are counted in the main domain, and host strobes act in
        the one cycle that ``axil_phase`` marks.
-     - ``errors`` (exact counters), ``host`` (clear acts once)
+     - ``errors`` (every counter exact), ``host`` and ``saturation`` (each
+       ``COUNTER_CLEAR`` clears exactly its registers, and a counter cleared after
+       saturation counts its next event once)
    * - 20
      - A scan chain from the main branch into the divided branch needs about 110
        ps of hold fixing.
@@ -152,45 +171,66 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - Chains pass between the branches through a lockup latch. The stitch keeps the
        ``clk_div2`` registers in chains of their own, so no chain crosses and no latch is
        needed.
-     - scan shift simulation of the final netlist (``runs/r12_gated_release.rst``)
+     - No test. The fix rests on the scan stitch, which puts the 183 ``clk_div2``
+       registers in a chain of their own (chain 17 in the chain table of run r13), and
+       on the re-stitch keeping each chain's flops. The floorplan check finds no lockup
+       latch. The scan shift simulation of the final netlist would pass with a chain
+       that crosses the branches.
    * - 21
      - After scan the registers and memories hold arbitrary values.
      - minor
      - Both resets and a reload of the configuration and state table after scan.
-     - integration notes
+     - sign-off ``gatesim`` on the final netlist (run r13). Every bench run starts
+       from three random register and memory contents and from all ones, asserts
+       both resets, writes ``CONFIG`` and every state-table entry that it uses before
+       its traffic, and depends on no memory word that it has not written. The shift
+       itself is not simulated there. The scan shift simulation of the project's
+       checks shifts the chains but neither resets nor reloads the block after it.
    * - 22
      - A combinational port-to-port path cannot meet the budgets.
      - minor
      - Every port is registered.
-     - ``signoff run --early`` in CI
+     - sign-off ``slack`` in run r13, which times every port path against its budget
+       at every corner (``constrained`` checks that every port has a delay). No check
+       looks for an input-to-output path as such.
    * - 23
      - The stock clock tree misses 350 ps and 420 ps of insertion.
      - serious
      - The tree is built at SS with M5 wires, at most one gate level, and
        ``clk_div2`` balanced to ``clk``.
-     - clock report on the gated layout: 269.7 and 256.9 ps at SS (``runs/r12_gated_release.rst``)
+     - ``scripts/clock_report.tcl`` on the gated layout: at SS the insertion is at
+       most 269.7 ps on ``clk`` and 256.9 ps on ``clk_div2`` against 350 and 420 ps,
+       and every gate is one level below the port (run r12)
    * - 24
      - SRAMs clocked late multiply the hold buffers and break the skew limit.
      - serious
      - SRAM clock pins join the register tree after it is built.
-     - clock report and sign-off ``clocks`` on the gated layout: every memory clocked before
-       its first writer, skew 45.4 ps against the 80 ps limit (``runs/r12_gated_release.rst``)
+     - ``scripts/clock_report.tcl`` on the gated layout at every corner: each memory is
+       clocked before the first register that writes it, and the skew is 45.4 ps at SS
+       against 80 ps. The layout has 1,685 hold buffers (run r12).
    * - 25
      - The grid is open between M6 and M8, and the drop reaches 3.9%.
      - serious
      - M7 straps join M6 to M8, and M9 straps are at most 20 um apart.
-     - sign-off ``grid`` and ``ir`` on the gated layout: 0.77% on VDD and 0.70% on VSS at
-       67.7 mW, fed from the block's M9 straps (``runs/r12_gated_release.rst``)
+     - sign-off ``grid`` (no pin or shape cut off) and ``ir`` on the gated layout: 0.77%
+       on VDD and 0.70% on VSS at 67.7 mW, fed from the block's M9 straps (run r12).
+       The flow's own estimate at SS gives 3.55% on VDD, over the 3% limit, and the
+       difference is not explained (run r12). No check holds the strap pitch.
    * - 26
      - Synthesis with SLVT puts 23% of a multiplier on SLVT.
      - minor
      - Synthesis gets no SLVT cells.
-     - SLVT share script on the placed database
+     - No test. The fix rests on the synthesis script, which reads only the LVT
+       libraries, and the synthesized netlist of run r13 has no SLVT cell.
+       ``scripts/slvt_share.tcl`` holds the placed and final layouts to 28% SLVT
+       (1.98% in run r12), which would not show one multiplier at 23%.
    * - 27
      - Three lanes need more than 32 scan chains.
      - minor
      - Three lanes need more scan ports and a new review.
-     - synthesis count (``runs/``)
+     - No test. The fix rests on the flow's refusal of a third lane (finding 11). The
+       three-lane synthesis of run r01 counted 14,719 registers, which 32 chains of at
+       most 500 would hold, so that count does not show the case.
    * - 28
      - With the divider held while both resets are asserted, releasing both
        together leaves the AXI4-Lite registers without a single ``clk_div2``
@@ -216,7 +256,7 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - Two lanes are kept, for the specification's two samples a cycle and the seven macros.
        The block is about 72,000 placed cells, 44% over the estimate and within the 100,000
        ceiling.
-     - ``runs/r01_lane_count.rst``, ``workload``
+     - run r01, ``workload``, and 70,112 standard cells after routing (run r12)
    * - 31
      - A timing phase held in [0, 1) sample covers half a symbol, so a burst whose
        first symbol lies 1.5 samples in is sampled between symbols whatever the
@@ -238,7 +278,9 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
        counts the slot's pending closes at its pairing and waits for that many
        drains.
      - ``ordering`` (last segment held by its terminal in one lane, the next
-       codeword's first segment in the other)
+       codeword's first segment in the other), not seen to fail (run r07). The slot
+       ordering models (``make model``, run r09) reach the case and failed on a copy
+       that takes ``drain_wait`` at the state read.
    * - 33
      - A discarded last-flag descriptor closes its slot while the slot is still
        closing for the previous codeword, so the close is lost and the codeword
@@ -248,7 +290,9 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
        descriptors included, and each drain takes the queue's head once the
        slot's segments before it have combined.
      - ``ordering``, ``backpressure`` (a codeword closed by a discarded
-       descriptor behind one that is draining)
+       descriptor behind one that is draining), not seen to fail (run r07). The slot
+       ordering models (``make model``, run r09) reach the case and failed on a copy
+       without the close of a discarded last-flag descriptor.
    * - 34
      - The ingress drops every beat after ``rst_n`` up to the next ``tlast``, but
        the channelizer leaves reset with the block, so the first whole segment
@@ -265,8 +309,11 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - serious
      - A gate opens on its next-state condition (busy, or a request
        arriving) and stays open until the unit's outputs are empty.
-     - every run starts each unit from idle with its gate closed; the closed-gate
-       check on the synthesized netlist (``make gate-hide``, ``runs/r11_clock_gating.rst``)
+     - ``make gate-hide``: every bench run on the synthesized netlist, with no closed
+       gate hiding a register whose input differs from its output (run r13). A copy
+       without ``tvalid_q`` in the egress beat gate's enable failed it (run r11). Every
+       run starts each unit idle with its gate closed. The lane segment and sum
+       registers, which load on every gated edge, rest on the bench's output checks.
    * - G2
      - Registers that other units update are gated by their owner's
        activity: slot-free pulses and drain ends are lost while the owner is
@@ -275,7 +322,9 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - serious
      - A group's enable is the OR of every condition that loads it, whichever
        unit raises it.
-     - ``idle_gaps`` (gaps longer than a drain, every sample and codeword slot)
+     - ``idle_gaps`` (gaps longer than a drain, every sample and codeword slot). Copies
+       with each enable cut to its own unit's activity failed, except the egress word
+       queue's, whose data arrives only during a drain (run r11).
    * - G3
      - A synchronous reset behind a closed gate never arrives: ``tvalid`` stays
        high after reset, a counter keeps its value through ``rst_n``.
@@ -284,6 +333,7 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - ``reset_axil`` (each reset alone and both with the block idle),
        ``reset_main`` (resets with every sample slot busy, during a stalled drain and
        inside the LLR streams), four-state reset simulation of the final netlist
+       (run r13). Copies without the reset term failed where the term matters (run r11).
    * - G4
      - In the two-state simulator registers behind a gate took values that
        free registers loaded on the same edge, so the lane pipeline's gate was
@@ -292,24 +342,31 @@ covers the finding. A dash means that no run covers it yet. Runs are recorded in
      - The gate wrapper marks its output public for that simulator, which
        otherwise computed some gated registers' next values an evaluation
        early; the lane pipeline is gated again.
-     - the whole bench with every unit gated in both simulators; a short run
-       failing before the fix (``runs/r11_clock_gating.rst``)
+     - every bench run with every unit gated, in the two-state simulator on the RTL and
+       both netlists (sign-off ``bench`` and ``gatesim``) and in the four-state one on
+       the synthesized netlist (``make gate-hide``), in run r13. ``saturation`` fails
+       without the mark (run r11).
    * - G5
      - The rotator queue's worst case, nine entries, has no guard against a
        write past its end.
      - minor
      - The queue has nine entries and an assertion on a write past the end.
-     - nine runs fill the ninth entry, coverage without exclusions
+     - sign-off ``coverage`` with no exclusion reaches the ninth entry's write (run
+       r13). A copy with eight entries failed nine runs on the assertion (run r11).
    * - G6
      - The egress queue is reachable, so it may not be removed as unused.
      - minor
      - It is sized to the depth that keeps the drain's rate (two words) and the
        issue limit follows.
-     - ``workload`` and ``saturation`` (drain rate as before), ``backpressure``
+     - ``workload``, ``saturation`` and ``backpressure`` pass with two words. The drain's
+       rate was compared with four words once (run r11) and no bench check holds it.
    * - G7
      - Gate enables from input ports leave little time before the gate's clock.
      - minor
-     - Each input port's first register stays on the free clock, and no enable
-       comes from a port.
-     - clock gating report and sign-off ``slack`` (gating checks) on the final layout; worst
-       enable +107.9 ps at SS (``runs/r12_gated_release.rst``)
+     - No enable comes from an input port. The first registers of the sample and
+       descriptor ports stay on the free clock, because their loads depend on the
+       port's handshake in the same cycle.
+     - sign-off ``slack``, which includes the gating checks, in both modes at every
+       corner (run r13). The worst enable is the egress drain gate's, +107.9 ps at SS
+       (run r12). No check looks at where an enable comes from or which registers
+       stay on the free clock.
