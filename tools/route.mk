@@ -188,6 +188,7 @@ views: $(FLOW_STAMPS)/final.done
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/snohomish_brd.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/snohomish_brd.spef
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/snohomish_brd.gds
+	cp $(FLOW_RESULTS)/scan_chains.txt $(VIEWS_DIR)/
 	cp $(addprefix $(PROJECT_DIR)/constraints/,func.sdc shift.sdc views.sdc) $(VIEWS_DIR)/
 	@echo "views: written to $(VIEWS_DIR)"
 
