@@ -153,18 +153,22 @@ signoff: synth final
 idle-power: final
 	signoff run signoff/idle_power.toml --only power -j 4 --out $(SIGNOFF_OUT)/idle
 
-# Power and static drop on the workload at the slow and fast corners; sign-off's own run gives TT
+# Power and static drop on the workload at the slow and fast corners, side by side; sign-off's own
+# run gives TT
 corner-power: final
+	@mkdir -p $(SIGNOFF_OUT)
 	@for corner in ss ff; do \
 	  signoff run signoff/power_$$corner.toml --only power,ir -j 4 --out $(SIGNOFF_OUT)/power_$$corner \
-	    > $(SIGNOFF_OUT)/power_$$corner.log 2>&1; \
+	    > $(SIGNOFF_OUT)/power_$$corner.log 2>&1 & \
+	done; wait
+	@status=0; for corner in ss ff; do \
 	  grep -E '^(PASS|FAIL|N/A)' $(SIGNOFF_OUT)/power_$$corner.log; \
 	  grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/power_$$corner.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/power_$$corner.log || \
-	    { echo "corner-power: $$corner did not pass, see $(SIGNOFF_OUT)/power_$$corner.log"; exit 1; }; \
-	done
+	    { echo "corner-power: $$corner did not pass, see $(SIGNOFF_OUT)/power_$$corner.log"; status=1; }; \
+	done; exit $$status
 
 # Release run from a clean checkout: the sign-off with the release bars and the project's checks,
-# then the power at the other corners, with the commit and the run time recorded
+# then the power at the other corners and of an idle period, with the commit and the run time
 RELEASE_RECORD := $(SIGNOFF_OUT)/release.txt
 release:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
@@ -172,10 +176,12 @@ release:
 	@start=$$(date +%s); \
 	{ echo "release: commit $$(git rev-parse HEAD)"; echo "release: started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; } > $(RELEASE_RECORD); \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release; status=$$?; \
+	signoff run signoff/idle_power.toml --only power -j 4 --out $(SIGNOFF_OUT)/idle > $(SIGNOFF_OUT)/idle.log 2>&1 & idle=$$!; \
 	$(MAKE) --no-print-directory corner-power || status=1; \
+	wait $$idle || status=1; \
 	end=$$(date +%s); \
 	{ echo "release: ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), $$(( (end - start) / 60 )) min $$(( (end - start) % 60 )) s"; \
 	  grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log; cat $(FINAL_CHECKS)/summary.txt; \
-	  grep -h -E '^(PASS|FAIL|N/A)' $(SIGNOFF_OUT)/power_ss.log $(SIGNOFF_OUT)/power_ff.log; \
+	  for run in power_ss power_ff idle; do echo "release: $$run"; grep -E '^(PASS|FAIL|N/A|figures)' $(SIGNOFF_OUT)/$$run.log; done; \
 	  test $$status -eq 0 && echo "release: PASS" || echo "release: FAIL"; } >> $(RELEASE_RECORD); \
 	cat $(RELEASE_RECORD); exit $$status
