@@ -52,8 +52,14 @@ missing tool, file or report) fails as well.
        one with a read data bit unknown
    * - ``scripts/clock_report.tcl``
      - Clock insertion and skew from the routed database and its parasitics, one corner a
-       session, against 350, 420 and 80 ps
-     - An insertion limit of 200 ps (235.5 ps at SS reported as over)
+       session, against 350, 420 and 80 ps, every memory clocked before the first register
+       that writes it, and every clock gate one level below ``clk``
+     - An insertion limit of 200 ps (235.5 ps at SS reported as over), the same limit on
+       ``clk_div2`` alone (256.9 ps at SS), and a skew limit of 40 ps (45.4 ps at SS). DEF
+       copies with the state RAM's clock pin moved onto a later register leaf (clocked 37.6 ps
+       after a writer at SS), the combiner's pipe gate clocked from the state RAM's read gate,
+       and the divider gate clocked from a later buffer (111.1 ps of skew across the clocks at
+       SS)
    * - ``make views-top``
      - The timing models of each corner, with a top-level register on every timed pin and
        the integration notes' AXI4-Lite exceptions, meet setup and hold
