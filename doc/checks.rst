@@ -59,7 +59,8 @@ missing tool, file or report) fails as well.
        copies with the state RAM's clock pin moved onto a later register leaf (clocked 37.6 ps
        after a writer at SS), the combiner's pipe gate clocked from the state RAM's read gate,
        and the divider gate clocked from a later buffer (111.1 ps of skew across the clocks at
-       SS)
+       SS). It also fails when the parasitics warn on reading or miss a clock net, as on a SPEF
+       copy without one leaf clock net.
    * - ``make views-top``
      - The timing models of each corner, with a top-level register on every timed pin and
        the integration notes' AXI4-Lite exceptions, meet setup and hold

@@ -39,10 +39,66 @@ foreach lef [setting CLOCK_REPORT_LEFS] {
 }
 read_def [need_file [setting CLOCK_REPORT_DEF]]
 set spef [need_file [setting CLOCK_REPORT_SPEF]]
-read_spef $spef
+tee -variable load_text [list read_spef $spef]
 set ::clock_tree_built 1
-read_sdc [need_file [setting CLOCK_REPORT_SDC]]
+tee -append -variable load_text [list read_sdc [need_file [setting CLOCK_REPORT_SDC]]]
 puts "clock_report: corner $corner, parasitics from [file tail $spef]"
+
+# Hold the parasitics to the layout
+# A SPEF that does not match the layout only raises warnings, some of them
+# while the constraints are read, and the figures then rest on nets that it
+# lacks or describes in part. Any warning from the two reads fails the
+# report, and so does a clock net whose driver is not fully annotated.
+set failures {}
+set warnings [regexp -all -inline -line {^\[WARNING [^\]]+\]} $load_text]
+if {[llength $warnings] > 0} {
+  lappend failures [format "warnings reading %s and the constraints at %s: %d (%s)" [file tail $spef] \
+    $corner [llength $warnings] [join [lsort -unique [lmap warning $warnings {string range $warning 9 end-1}]] ", "]]
+}
+
+# Read the drivers left without parasitics
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+set section ""
+set counts [dict create]
+set drivers [dict create unannotated {} partial {}]
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers\.$} $line -> count partly]} {
+    set section [expr {$partly eq "" ? "unannotated" : "partial"}]
+    dict set counts $section $count
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    dict lappend drivers $section $name
+  } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+    continue
+  } elseif {[string trim $line] ne ""} {
+    fail "unparsed parasitic annotation line: $line"
+  }
+}
+
+# Keep those on the clock network
+set clock_nets {}
+foreach section {unannotated partial} {
+  if {![dict exists $counts $section] || [dict get $counts $section] != [llength [dict get $drivers $section]]} {
+    fail "parasitic annotation report lacks or miscounts its $section drivers"
+  }
+  foreach name [dict get $drivers $section] {
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 0} {
+      set driver [get_ports -quiet $name]
+    }
+    if {[llength $driver] != 1} {
+      fail "cannot find driver $name of the parasitic annotation report"
+    }
+    if {[llength [get_property $driver clocks]] > 0} {
+      lappend clock_nets [string map {\\ {}} [get_full_name [get_nets -of_objects $driver]]]
+    }
+  }
+}
+puts "clock_report: $corner [dict get $counts unannotated] drivers without parasitics and\
+  [dict get $counts partial] with some pins missing, [llength $clock_nets] of them on clock nets"
+if {[llength $clock_nets] > 0} {
+  lappend failures [format "clock nets with missing parasitics at %s: %d (%s)" $corner [llength $clock_nets] \
+    [join [lrange $clock_nets 0 4] ", "]]
+}
 
 # Find the sinks: register clock pins and the memories' clock pins
 # Clock gates pass the clock on, so they are no sinks. Some timers count
@@ -133,7 +189,6 @@ proc stats {values} {
 # Report insertion delay and skew by clock
 # Registers alone are shown beside each figure, to tell the tree from the
 # memories' joins.
-set failures {}
 set all_values {}
 foreach {clock limit} $insertion_limits {
   set values {}
@@ -186,10 +241,11 @@ if {$skew > $skew_limit} {
 # A cell that passes the clock on but has more inputs is a gate, and no gate
 # may lie below another.
 set root_port [lindex [get_property [get_clocks [lindex $insertion_limits 0]] sources] 0]
-set pending [list [[$block findBTerm [get_full_name $root_port]] getNet] 0]
+set pending [list [[$block findBTerm [get_full_name $root_port]] getNet] 0 ""]
 set gate_count 0
+set nested_count 0
 while {[llength $pending] > 0} {
-  set pending [lassign $pending net depth]
+  set pending [lassign $pending net depth above]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -212,21 +268,27 @@ while {[llength $pending] > 0} {
     }
     set output [lindex $outputs 0]
     if {$inputs == 1} {
-      lappend pending [$output getNet] $depth
+      lappend pending [$output getNet] $depth $above
       continue
     }
     set output_name "[$inst getName]/[[$output getMTerm] getName]"
     if {[llength [get_property [get_pins $output_name] clocks]] == 0} {
       continue
     }
+    set gate_name [string map {\\ {}} [$inst getName]]
     incr gate_count
     if {$depth > 0} {
-      lappend failures "clock gate [string map {\\ {}} [$inst getName]] lies below another gate"
+      incr nested_count
+      lappend failures "clock gate $gate_name lies below clock gate $above at $corner"
     }
-    lappend pending [$output getNet] [expr {$depth + 1}]
+    lappend pending [$output getNet] [expr {$depth + 1}] $gate_name
   }
 }
-puts "clock_report: $corner $gate_count clock gates, each one level below the clock port"
+if {$nested_count == 0} {
+  puts "clock_report: $corner $gate_count clock gates, each one level below the clock port"
+} else {
+  puts "clock_report: $corner $gate_count clock gates"
+}
 if {$gate_count == 0} {
   fail "no clock gate found below the clock port"
 }
