@@ -2,68 +2,302 @@ Snohomish-BRD integration notes
 ===============================
 
 Snohomish-BRD is one hardened block that you place eight times on the gateway die, one
-instance per channelizer output, with every instance's codeword stream going to the shared
-decoder pool. These notes give what the top level must do for the block to work as the
-interface document describes. The block's own behaviour is in the interface document.
+instance on each channelizer output, with every instance's codeword stream going to the shared
+decoder pool. These notes give what the top level needs to place the eight instances, time and
+power them, and close the die around them. The block's behaviour at its ports is in the
+interface document. Figures come from the release run r14 unless a row says otherwise.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 257.202 x 162.540 um (41,805.6 um2) with its origin at the lower
+left corner. It is 4,763 sites of 0.054 um wide and 602 rows of 0.270 um high. The core
+inside it holds 586 rows with a margin of 2.160 um (8 rows, 40 sites) on every side, and its
+bottom row is an ``N`` row. Place each instance on the top level's site grid with its lower
+edge an even number of rows from an ``N`` row of the top, so that the rows inside stay in step
+with the top's. Because the row count is even, this holds in every orientation. A mirrored
+instance also mirrors its pin edges and its strap positions.
+
+Signals use M2 to M7 inside the outline and leave on M4 (east and west edges) and M5 (north
+and south edges). The supply grid uses M1 to M9. The abstract obstructs M1 to M9 and the
+threshold layers over the whole outline, so the top level may not route or place over the
+block. The pins reach to 1.62 um from a corner (``s_axis_dsc_tready`` at the north-west
+corner), so leave a routing channel between neighbouring instances.
+
+The supply pins are the block's vertical M9 straps, 1.6 um wide at a 10.8 um pitch, 23 for
+``VDD`` and 24 for ``VSS``, running the full height of the outline. The abstract marks a pin shape
+on each strap at the north and south edges. Join every strap from the top level's grid, in line
+with it on M9 at both edges, because the block's drop figures assume that every strap is fed
+(see Power).
+
+.. include:: pins.rst
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block to ``build/flow/views``:
+``make views`` writes the hand-off views of the routed block to ``build/flow/views``. The release
+views come from the release layout, at the commit named in the README's release section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``snohomish_brd.gds``
+     - Layout, with the standard cells merged in. The seven memory cells are empty, because
+       the kit's memory macros come without layout.
+   * - ``snohomish_brd.lef``
+     - Abstract: outline, signal pins, supply pins on the M9 straps, obstructions on M1 to M9
+   * - ``snohomish_brd_slow.lib``
+     - Timing model at SS (0.63 V, 100 C), functional mode
+   * - ``snohomish_brd_typical.lib``
+     - Timing model at TT (0.70 V, 25 C), functional mode
+   * - ``snohomish_brd_fast.lib``
+     - Timing model at FF (0.77 V, 0 C), functional mode
+   * - ``snohomish_brd.v``
+     - Final netlist, with the scan chains and the clock tree
+   * - ``snohomish_brd.spef``
+     - Parasitics of the final netlist, from the extraction rules that serve every corner
+   * - ``scan_chains.txt``
+     - Each scan chain's clock, length, inversion count and first and last register
+   * - ``func.sdc``
+     - The block's constraints in functional mode, every corner
+   * - ``shift.sdc``
+     - The block's constraints in scan shift, every corner
+   * - ``views.sdc``
+     - The constraints that the timing models were written from
+
+Each timing model was written in a session with only its own corner loaded, so that the fast
+model carries the fast clock-to-output delays. The models carry the clock tree's latency in
+their arcs, in functional mode with ``scan_en`` at 0. They were written without drivers,
+loads, uncertainty or global derates, so apply your own at the top level.
+
+The views leave out the following, so the figures that rest on them are estimates:
+
+- The memories have a typical-only timing model. Their delays take a 10% derate either way at
+  every corner, in the block's constraints and in the timing models.
+- The models cannot express ``clk_div2``. The AXI4-Lite pins are timed against ``clk``, and the
+  top level adds the exceptions under Clocks.
+- The models are for functional mode only. Time scan shift at the top level with the netlist,
+  the parasitics and ``shift.sdc``.
+- The models carry no power, noise or supply drop figures. Power is given below.
+- Hold at the top level, timed flat with the block's netlist, can read 4 to 6 ps worse than
+  the block alone. The block's own hold margin at FF is +10.7 ps.
+
+Lane slices
+-----------
+
+The lane pipelines stand in bit-slice columns that a script places ahead of global placement.
+The definition ``flow/lane_slices.tcl`` lists each column's registers in stage order, and the
+script ``flow/slices.tcl`` places them on a floorplan. The layout flow runs it as its
+``PRE_GLOBAL_PLACE_TCL``. To run it on a fresh floorplan of your own, read a database whose
+macros, pins and scan flops are placed, then:
+
+.. code-block:: tcl
+
+   set ::env(LANE_SLICE_COLUMNS) flow/lane_slices.tcl
+   set ::env(LANE_SLICE_PLACEMENT) build/lane_slices.txt
+   source flow/slices.tcl
+
+It places lane 0's band on the first whole rows north of the macro row and lane 1's band on the
+last whole rows south of it, an even number of rows apart, marks the registers as placed and
+writes each register's site to the placement file. It stops with an error if a register named in
+the definition is missing or there is no room for a band.
+
+Two checks of the slices run on a routed database. ``make check-floorplan
+CHECK_DEF=build/flow/results/asap7/snohomish_brd/base/6_final.def`` reads the definition and the
+placement file, and fails unless every slice register stands on its planned site
+(``slice registers on their planned sites``) and the columns keep their order, bit order and the
+lane pitch (``slice column order``, ``slice bit order``, ``slice lane pitch``). The project checks
+of ``make signoff`` run it on every finished layout.
+
+Clocks
+------
+
+Drive ``clk`` at 889 ps from the north edge. Everything inside, including the AXI4-Lite slave,
+runs from it: ``clk_div2`` is made inside the block by a clock gate that opens on every second
+``clk`` cycle, and there is no other clock. The block's tree has its root at the ``clk`` pin, so
+balance the top level's tree to the block's insertion delay below.
+
+.. list-table:: Insertion delay from the ``clk`` pin (routed and extracted, run r14)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` registers, mean
+     - ``clk`` registers, max
+     - ``clk_div2`` registers, max
+     - Memories
+     - Skew
+   * - SS
+     - 258.8 ps
+     - 269.7 ps
+     - 256.9 ps
+     - 224.3 to 238.6 ps
+     - 45.4 ps
+   * - TT
+     - 189.1 ps
+     - 198.6 ps
+     - 189.1 ps
+     - 162.6 to 177.0 ps
+     - 36.1 ps
+   * - FF
+     - 151.3 ps
+     - 160.3 ps
+     - 152.2 ps
+     - 128.2 to 142.8 ps
+     - 32.0 ps
+
+The block leaves the rest of each cycle at its ports to the top level. The budgets below are
+external delays, counted from the block's mean clock arrival, that the top level's logic and
+wires may take at most.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Content
-   * - ``snohomish_brd.gds``, ``snohomish_brd.lef``
-     - Layout and its abstract, with the supply pins on the M9 straps
-   * - ``snohomish_brd_slow.lib``, ``_fast.lib``, ``_typical.lib``
-     - Timing models at SS, FF and TT, each written in a session with only that
-       corner loaded
-   * - ``snohomish_brd.v``, ``snohomish_brd.spef``
-     - Final netlist and its extracted parasitics
-   * - ``func.sdc``, ``shift.sdc``
-     - The block's constraints in each mode
-   * - ``views.sdc``
-     - The constraints that the timing models were written from
+   * - Ports
+     - Top level's budget, input and output
+   * - ``s_axis_smp_*``
+     - 355 ps
+   * - ``s_axis_dsc_*``
+     - 445 ps
+   * - ``m_axis_cw_*``
+     - 400 ps
+   * - ``s_axil_*``
+     - 900 ps, over two ``clk`` cycles
+   * - ``axil_phase``, ``scan_*``
+     - 445 ps
+   * - ``rst_n``, ``s_axil_aresetn``
+     - 445 ps to the synchronizer's first stage, no hold check
 
-The timing models carry the clock tree's latency in their arcs. They were written without
-drivers, loads, uncertainty or global derates, so apply your own at the top level. The
-memories' 10% derate is already in them.
-
-Clock
------
-
-Drive ``clk`` at 889 ps from the north edge. Everything inside, including the AXI4-Lite slave,
-runs from it: ``clk_div2`` is made inside the block, and there is no other clock.
-
-The block's timing views cannot express ``clk_div2``, so they time the ``s_axil_*`` pins
-against every ``clk`` edge. Constrain the AXI4-Lite pins at the top level as multicycle paths of
-two ``clk`` cycles for setup and one for hold, from and to the master's registers, which act
-only in cycles where ``axil_phase`` is high. Write these exceptions against the master's
-registers, not against a generated clock at the top.
+The timing models time the ``s_axil_*`` pins against every ``clk`` edge. Constrain the
+AXI4-Lite pins at the top level as multicycle paths of two ``clk`` cycles for setup and one for
+hold, from and to the master's registers, which act only in cycles where ``axil_phase`` is high.
+The reason is the block's own: it samples the AXI4-Lite inputs and changes its AXI4-Lite outputs
+only on ``clk_div2`` edges, and ``axil_phase`` is high in each ``clk`` cycle that ends with one. Write these exceptions
+against the master's registers, not against a generated clock at the top, because the block's
+``clk_div2`` does not exist at the top level. ``make views-top`` times the views with exactly
+these exceptions at every corner.
 
 ``axil_phase`` is a registered output on ``clk``. The AXI4-Lite master uses it as its enable.
+
+Power
+-----
+
+The table gives the block's power on the workload bench run, at 1.125 GHz with both lanes
+busy and two samples taken every cycle, at each corner. Leakage is part of the total. The
+memories have a typical-only model, so their 46.2 mW is the same at every corner and is an
+estimate. Budget 595 mW for the eight instances at FF, the worst corner.
+
+.. list-table:: Power on the workload (sign-off power check, run r14)
+   :header-rows: 1
+
+   * - Corner
+     - Total
+     - Memories
+     - Leakage
+     - Eight instances
+   * - SS (0.63 V, 100 C)
+     - 64.6 mW
+     - 46.2 mW
+     - 1.69 mW
+     - 517 mW
+   * - TT (0.70 V, 25 C)
+     - 67.7 mW
+     - 46.2 mW
+     - 0.99 mW
+     - 542 mW
+   * - FF (0.77 V, 0 C)
+     - 74.4 mW
+     - 46.2 mW
+     - 0.95 mW
+     - 595 mW
+
+With the clocks running and no traffic, the block takes 47.6 mW at TT (the first idle period
+of the ``idle_gaps`` run), of which the memories take 46 mW, because their clocks are not gated.
+
+The block's own static drop, with every M9 strap held at the ideal supply, is at most 0.81% of
+the supply (6.25 mV on ``VDD`` at FF). The drop on ``VSS`` is at most 0.74%.
+
+.. list-table:: Static drop on the workload (sign-off drop check, run r14)
+   :header-rows: 1
+
+   * - Corner
+     - ``VDD``
+     - ``VSS``
+   * - SS
+     - 0.79% (4.95 mV)
+     - 0.71% (4.46 mV)
+   * - TT
+     - 0.77% (5.42 mV)
+     - 0.70% (4.91 mV)
+   * - FF
+     - 0.81% (6.25 mV)
+     - 0.74% (5.68 mV)
+
+The requirements allow a static drop of 3% on each rail, shared out between the levels
+because their drops add. The top level's grid and bumps therefore have 2.19% of the supply
+left on ``VDD`` and 2.26% on ``VSS`` at the worst corner, at the block's straps. The layout flow's own estimate of the block's drop, with
+the workload's activity at SS, reads 3.55% on ``VDD`` and 3.13% on ``VSS`` (run r12). The two
+analyses model the grid differently and their 5 to 6 times difference was not explained, so
+treat the block's share as uncertain and keep margin at the top level.
 
 Resets
 ------
 
-``rst_n`` is the reset of the block's main domain and also of the neighbours' ends of the sample,
-descriptor and codeword streams. Tie those together at the top level, so that a packet that the
-reset cuts is discarded on both sides: the decoder pool must drop a codeword without ``tlast``
-when ``rst_n`` falls, and the channelizer must start a whole segment after it, because the block
-takes the first beat after the reset as the first beat of a segment. ``s_axil_aresetn`` is the
-AXI4-Lite domain's reset and can be driven from
-the configuration bus's own reset. Both are asynchronous to ``clk`` at the block's pins and are
-synchronized inside. Keep ``clk`` running while either is asserted, and hold each for at least
-four ``clk`` cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - What it does
+   * - ``rst_n`` alone
+     - Resets the main domain. Queued segments, descriptors and codewords are discarded, the
+       counters clear, the state table and the configuration keep their contents, and
+       ``clk_div2`` and ``axil_phase`` keep running.
+   * - ``s_axil_aresetn`` alone
+     - Resets the AXI4-Lite slave and returns the configuration registers to their reset
+       values. An outstanding response is dropped. The main domain runs on.
+
+Both resets are asynchronous at the pins, active low and synchronized inside, so ``clk`` must
+run while either is asserted. Hold each for at least four ``clk`` cycles.
+
+``rst_n`` is also the reset of the neighbours' ends of the sample, descriptor and codeword
+streams. Drive the channelizer output's stream end, the descriptor source and the decoder pool's
+input for this instance from the same reset, so that a packet that the reset cuts is discarded
+on both sides. The decoder pool must drop a codeword without ``tlast`` when ``rst_n`` falls,
+and the channelizer must start a whole segment after it, because the block takes the first beat
+after the reset as the first beat of a segment. ``s_axil_aresetn`` can come from the
+configuration bus's own reset.
+
+After power-up, with ``clk`` running:
+
+1. Assert both resets for at least eight ``clk`` cycles.
+2. Release both. The order does not matter.
+3. Write ``CONFIG`` if its reset value does not suit, and load the state table entry of every
+   terminal that will send. Host accesses to the state table complete with SLVERR while
+   ``rst_n`` is asserted, so load it after the release. Its contents are arbitrary after
+   power-up.
+4. Let the channelizer send.
+
+After scan, do the same: every register and memory holds arbitrary values.
 
 Test
 ----
 
-The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` with ``scan_en``, at a
-10 ns shift clock on ``clk``. Hold ``scan_en`` low in functional operation. The block's outputs
-toggle during shift, so hold the neighbours in test mode. After shift, assert both resets and
-load the configuration and the state table again, because the registers and memories hold
-arbitrary values.
+The block has 32 scan chains of 183 to 314 registers on ``scan_in[31:0]`` and
+``scan_out[31:0]``, with ``scan_en`` as the shift enable, all on the south edge. Every register
+is in a chain except the four of the two reset synchronizers, 9,892 in all. Shift at 100 MHz
+(10 ns) on ``clk``. With ``scan_en`` high every clock gate is open, including the one that makes
+``clk_div2``, so the whole block shifts on ``clk``, and a load of the longest chain takes 314
+cycles. The kit's scan flop has only an inverted output, so each chain inverts its data once a
+register. ``scan_chains.txt`` in the views lists each chain's clock, length, inversion count and
+first and last register, as stitched. Repair buffers added later are inverter pairs, so the
+count's parity holds in the final netlist, and a chain with an odd count returns its input
+inverted.
+
+Hold ``scan_en`` low in functional operation. During shift the block's outputs toggle and its
+memories take arbitrary writes, so hold the channelizer output, the decoder pool and the
+AXI4-Lite master of the instance in reset or in test mode, so that they take no beat from the
+block. The block reads none of its functional inputs while ``scan_en`` is high. After scan,
+reset and reload the block as after power-up.
