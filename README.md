@@ -7,59 +7,100 @@ demapper), adds the 6-bit LLRs into codewords and streams them to the shared dec
 one flat ASAP7 block at 1.125 GHz with seven SRAM macros, hardened once and instantiated eight
 times on the gateway die.
 
-![Routed layout](doc/images/routed.png)
+![Release layout](doc/images/routed.png)
 
-The picture is the routed design of run r12 (OpenROAD's `save_image` of the final DEF, reduced).
-The macros form one row: four sample banks in facing pairs at the west, the state table in the middle and the two
-codeword memories at the east. Lane 0 lies north of the row and lane 1 south of it.
+The picture is the release layout of run r14 (OpenROAD's `save_image` of the final DEF, reduced).
+The macros form one row: four sample banks in facing pairs at the west, the state table in the
+middle and the two codeword memories at the east. Lane 0 lies north of the row and lane 1 south
+of it.
 
-## Status
+## Targets
 
-The block is **signed off**: `make signoff` from a clean checkout of `86bbefb` rebuilt it to GDS and
-gave `SIGNOFF PASS` in both modes with the locked limits, and every project check passed (run r13,
-85 minutes). The figures below are from r12, whose DEF r13 rebuilt byte for byte.
-
-Every register group that holds its value on some cycles is behind a clock gate: 96.6% of the
-9,896 registers, through 35 gates, each register at most one gate below `clk` (run r11 for the
-RTL, r12 for the layout). RTL freeze is declared at commit `62b121d`. After it, an RTL change
-needs a reason from a report, a review or a failing test: two changes followed a second review of
-the plan (design review findings 31 and 34), and clock gating throughout with the two queues sized
-to their worst cases followed a review of the first signed-off layout (findings G1 to G7). The
-outline is held at its size at freeze, from the floorplan script at 52% starting utilization and a
-1.6:1 aspect: a core of 252.882 x 158.220 um (40,011.0 um2) and a die of 257.202 x 162.540 um
-(41,805.6 um2).
+Every figure below comes from the release run r14, `make release` from a clean checkout of
+`b8467d0`, unless its row names another run. Power, drop and paths through the memories rest on
+the memories' typical-only models, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | +33.7 ps WNS, routed and extracted | r12 |
-| Hold at SS and FF | slack >= 0 | +10.7 ps at FF, every mode and corner | r12 |
-| Samples a cycle, sustained | >= 2.0 | 2.0 | r12 |
-| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r12 |
-| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r12 |
-| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes (r01) | 70,112 standard cells after routing (71,511 before clock gating, r08) | r12 |
-| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r12 |
-| Starting utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.598:1 (outline as frozen) | r12 |
-| SLVT share | <= 28% of cells | 1.98% | r12 |
-| Clock gating | throughout | 96.6% of registers behind a gate, one level (17.4% before) | r12 |
-| Power on the workload, idle | | 67.7 mW, 47.6 mW idle (78.4 and 72.8 mW before) | r12 |
-| Scan chains | 32, <= 500 flops each | 32, 183 to 314 flops, each shifts in the final netlist | r12 |
-| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r12 |
-| Coverage of lines and branches | >= 90% | 100% of lines, 99.7% of branches, no exclusion | r12 |
-| Mutants, all and control | >= 85% and >= 70% | 93.3% and 95% | r12 |
-| Clock insertion, skew | 350 / 420 ps, 80 ps | 269.7 / 256.9 ps maximum, skew 45.4 ps at SS | r12 |
-| Static IR drop | <= 3% a rail | 0.77% VDD, 0.70% VSS at 67.7 mW | r12 |
-| Hand-off views at a top level | setup and hold met | every corner, hold +42.7 ps at FF | r12 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | +33.7 ps WNS, routed and extracted | r14 `b8467d0` |
+| Hold at SS and FF | slack >= 0 | +10.7 ps at FF, every mode and corner | r14 `b8467d0` |
+| Samples a cycle, sustained | >= 2.0 | 2.0 | r14 `b8467d0` |
+| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r14 `b8467d0` |
+| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r14 `b8467d0` |
+| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes | 70,112 standard cells after routing | r12 `0070f56`, same DEF in r14 |
+| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r14 `b8467d0` |
+| Starting utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.598:1 (outline as frozen) | r14 `b8467d0` |
+| SLVT share | <= 28% of cells | 1.98% | r14 `b8467d0` |
+| Clock gating | throughout | 96.6% of 9,896 registers behind 35 gates, one level | r14 `b8467d0` |
+| Power on the workload at TT | | 67.7 mW (64.6 at SS, 74.4 at FF), 47.6 mW idle | r14 `b8467d0` |
+| Scan chains | 32, <= 500 flops each | 32, 183 to 314 flops, each shifts in the final netlist | r14 `b8467d0` |
+| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r14 `b8467d0` |
+| Coverage of lines and branches | >= 90% | 100% of lines, 99.7% of branches, no exclusion | r14 `b8467d0` |
+| Mutants, all and control | >= 85% and >= 70% | 93.3% and 95% | r14 `b8467d0` |
+| Clock insertion, skew | 350 / 420 ps, 80 ps | 269.7 / 256.9 ps maximum, skew 45.4 ps at SS | r14 `b8467d0` |
+| Static IR drop | <= 3% a rail | 0.81% VDD, 0.74% VSS at FF; 0.77% and 0.70% at TT | r14 `b8467d0` |
+| Hand-off views at a top level | setup and hold met | every corner, hold +42.7 ps at FF | r14 `b8467d0` |
 
 The IR drop is the block's own, fed from all its M9 straps, which are its supply pins. The top
 level's drop comes on top of it and has the rest of the 3% budget.
 
-The run records are in [runs/](runs/README.rst).
+## Release 1.0
+
+Release 1.0 is commit `b8467d0`. `make release` ran in a fresh clone of it with an empty build
+folder in 113 minutes (run r14, [record](runs/r14_release.rst)). It rebuilt the block from the
+RTL to GDS, gave `SIGNOFF PASS` in both modes with the release bars (29 checks passed, five not
+applicable with the command's reasons), passed every project check, wrote the hand-off views and
+timed them at a top level at every corner, and gave the power at SS, FF and of an idle period.
+The hand-off views and what they leave out are listed in the
+[integration notes](doc/integration.rst).
+
+Closed at the release:
+
+- Function: twelve bench runs on the RTL and both netlists, from random and all-ones starts;
+  coverage and mutants over their bars; the netlist proved equal to the RTL.
+- Timing: setup and hold in functional and shift modes at SS and FF with extracted parasitics;
+  port budgets, clock insertion and skew, slew, capacitance and fanout.
+- Layout: the outline at freeze, DRC and LVS as far as the kit's decks reach, the power grid and
+  its static drop, the floorplan, scan, slice, supply and SLVT rules.
+- Hand-off: GDS, LEF with its pin table, a timing model at each corner, netlist, SPEF, SDC by
+  mode, the scan chain table, and the slice placement script with its definition.
+
+Open or weak, with the reason:
+
+- Three mutants survive, none with a test that can show it: 8 (the status counter's gate enable
+  stuck at 1, which only loads what it already holds), 27 (a staging-mask reset bit that is
+  written before it is read) and 92 (the pending-word load stuck at 1, whose word is not read
+  while invalid).
+- The RTL-to-netlist check (`rtl`) is not a full proof: 853 of 30,961 compare points, in the
+  demapper, rest on 20,000 random cycles. The placed netlist is proved equal to the RTL in CI.
+- The top level's share of the drop budget is uncertain. Sign-off reads the block's own drop
+  as 0.81% at most, which leaves 2.19% to the levels above, but the layout flow's estimate at SS
+  reads 3.55%, and the 5 to 6 times difference was not explained.
+- Hold is +10.7 ps at FF. Flat timing at a top level can read a block's hold 4 to 6 ps worse.
+- The memories have typical-only timing and power models, with a 10% timing derate. Their clocks
+  are not gated, so they take 46 mW even when the block is idle.
+- Sign-off's DRC judges a drawn fifth of the die's windows in each run. Five draws of the same
+  layout passed (r14), and how much of the die they cover together was not counted. Its LVS
+  traces metal and vias to the pins without extracting devices. The memories are black boxes in
+  the GDS.
+- Branch coverage is 99.7%. Two implicit `else` arms in the egress cannot be reached, and no
+  exclusion was added.
+- Four design review findings (11, 20, 26, 27) have no test, and their rows say what the fix
+  rests on. The count behind finding 27 does not show its case.
+- The closed-gate check (`make gate-hide`) runs four-state from one seeded start with the
+  memories at zero, and does not check the 442 lane segment and sum registers.
+- The Murphi models of the slot ordering are cut down (three segments in flight, two positions,
+  no sequence wrap).
+- The block is about 70,000 placed cells against the requirements' estimate of 50,000, because
+  two lanes are needed for two samples a cycle.
+- `make views-top` times the views against ideal top-level registers. It is a test bed, not the
+  gateway top.
 
 ## Documents
 
 - [Specification](doc/specification.rst): arithmetic, units, the cycle table, clocks and floorplan
 - [Interface](doc/interface.rst): ports, formats, registers, resets and what you see at each
-- [Integration notes](doc/integration.rst): clock, resets and test at the top level
+- [Integration notes](doc/integration.rst): outline, pins, views, clocks, power, resets and test at the top level
 - [Design review](doc/design_review.rst): the findings on the plan and the runs that cover them
 - [Tools](tools/README.rst): the tools that run each step, and their versions
 
@@ -83,17 +124,30 @@ floorplan, scan, slice, supply and SLVT rules. `.ci/run` calls it. It takes abou
 The project's own checks, and how each was seen to fail, are listed in
 [doc/checks.rst](doc/checks.rst).
 
+The release command is:
+
+    make release
+
+It must run in a clean checkout. It runs `make signoff` with the sign-off's release bars
+(`signoff run --release`, where nothing may be open), so it rebuilds the layout to GDS, signs it
+off in both modes and runs the project's checks beside it, which write and time the hand-off
+views. It then gives the sign-off power and drop at SS and FF (`make corner-power`) and the power
+of an idle period, and writes the commit, the run time and every summary line to
+`build/signoff/release.txt`. It takes about two hours on four threads.
+
 Other targets: `make bench` runs the twelve bench runs in the two-state simulator, `make synth`,
 `make place` and `make layout-image` run single stages, and `make cases` regenerates the bench
 cases from the model. `make signoff` rebuilds the layout to GDS and runs the whole sign-off with
 the project's checks beside it on the final layout. `make views` writes the hand-off views (GDS,
-LEF, a timing model at each corner, netlist, SPEF and SDC) and `make views-top` times them at a
-top level. `make clock-gating` counts the registers behind clock gates, `make gate-hide` runs the
-bench on the synthesized netlist with a check that no closed gate hides a register that should
-load, `make idle-power` gives the sign-off power of an idle period, and `make ir-activity` then
-`make ir-estimate` give the flow's own supply drop estimate with the workload's activity. `make model` model-checks the codeword-slot ordering; it needs rumur (Debian package
-`rumur`) and is not part of CI. Stages are redone only when the content of their inputs changes. Build
-results go to `build/`.
+LEF, a timing model at each corner, netlist, SPEF, SDC and the scan chain table), `make views-top`
+times them at a top level, and `make pin-table` writes the abstract's pin table
+(`doc/pins.rst`) from them. `make clock-gating` counts the registers behind clock gates, `make
+gate-hide` runs the bench on the synthesized netlist with a check that no closed gate hides a
+register that should load, `make idle-power` gives the sign-off power of an idle period, and
+`make ir-activity` then `make ir-estimate` give the flow's own supply drop estimate with the
+workload's activity. `make model` model-checks the codeword-slot ordering; it needs rumur (Debian
+package `rumur`) and is not part of CI. Stages are redone only when the content of their inputs
+changes. Build results go to `build/`.
 
 ## Layout of the repository
 
