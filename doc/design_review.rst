@@ -12,9 +12,10 @@ change after the first signed-off layout, with three minor findings (G5 to G7).
 
 The last column names what covers the finding: a testbench run (``+test=NAME``),
 a project check, a check of the sign-off command, or a recorded run. Runs are
-recorded in ``runs/``, and r13 is the latest signed-off run. The gated layout's
-figures come from run r12, and r13 rebuilt the same layout. Where nothing covers a
-finding, the column says so and names what the fix rests on.
+recorded in ``runs/``. The gated layout's figures come from run r12, and r13 rebuilt
+the same layout. The release run r14 rebuilt it again, with the same synthesized
+netlist, DEF and scan chains, and passed every check that a row names for r13.
+Where nothing covers a finding, the column says so and names what the fix rests on.
 
 .. list-table::
    :header-rows: 1

@@ -150,3 +150,14 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - 0 after detailed routing
      - 9,847
      - ``r13_release_signoff.rst``
+   * - r14
+     - ``b8467d0``
+     - ``make release`` from a clean checkout (release 1.0): GDS, whole sign-off with the
+       release bars, project checks, views at a top level, power at SS, FF and idle
+     - +33.7 (extracted)
+     - 0
+     - +10.7 at FF
+     - none
+     - 0 after detailed routing
+     - 9,847
+     - ``r14_release.rst``
