@@ -273,7 +273,8 @@ configuration bus's own reset.
 After power-up, with ``clk`` running:
 
 1. Assert both resets for at least eight ``clk`` cycles.
-2. Release both. The order does not matter.
+2. Release both. The testbench releases them together, and each alone with the other domain
+   running.
 3. Write ``CONFIG`` if its reset value does not suit, and load the state table entry of every
    terminal that will send. Host accesses to the state table complete with SLVERR while
    ``rst_n`` is asserted, so load it after the release. Its contents are arbitrary after
