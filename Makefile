@@ -14,7 +14,7 @@ include tools/flow.mk
 include tools/pnr.mk
 -include tools/route.mk
 
-.PHONY: ci model model-test cases cases-check lint bench function early check-place check-supply check-slvt \
+.PHONY: ci model model-test cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
   signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table
 
 # Model-check the codeword-slot ordering, outside CI
@@ -85,8 +85,12 @@ check-slvt: place
 	  'source scripts/slvt_share.tcl' > build/check_slvt.tcl
 	openroad -exit -no_init build/check_slvt.tcl
 
+# Check that the synthesized netlist has no SLVT cell
+check-synth-vt: synth
+	python3 scripts/check_synth_vt.py $(addprefix --macro ,$(MACRO_NAMES)) $(SYNTH_NETLIST)
+
 # Everything that CI runs
-ci: model-test cases-check lint function synth place equivalence early check-place check-supply check-slvt
+ci: model-test cases-check lint function synth check-synth-vt place equivalence early check-place check-supply check-slvt
 	@echo "ci: every step passed"
 
 # Finished layout

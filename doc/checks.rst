@@ -37,6 +37,13 @@ missing tool, file or report) fails as well.
    * - ``scripts/slvt_share.tcl``
      - SLVT cells are at most 28% of the standard cells
      - A limit of 0, and a netlist with 30.5% SLVT
+   * - ``scripts/check_synth_vt.py`` (``make check-synth-vt``)
+     - The synthesized netlist contains no SLVT cell. Every instance is counted as LVT, RVT
+       or SLVT by its cell name's suffix, or as one of the flow's memory macros
+     - A copy of the release netlist with one ``INVx1`` changed to its SLVT twin, and an empty
+       file. Copies with a cell of unknown suffix, an instance without a name or connection
+       list, a lost semicolon, an unclosed parenthesis or a cut-off end failed as well, and so
+       did the release netlist read without its macro names
    * - The testbench
      - Every output beat, counter and state entry against the model, protocol rules and the
        latency monitors

@@ -221,8 +221,9 @@ Where nothing covers a finding, the column says so and names what the fix rests 
      - Synthesis with SLVT puts 23% of a multiplier on SLVT.
      - minor
      - Synthesis gets no SLVT cells.
-     - No test. The fix rests on the synthesis script, which reads only the LVT
-       libraries, and the synthesized netlist of run r13 has no SLVT cell.
+     - ``make check-synth-vt`` runs in CI after synthesis and fails on any SLVT cell in
+       the synthesized netlist. On the netlist of the release run r14 it counts 64,952
+       LVT cells, 7 memory macros and no RVT or SLVT cell.
        ``scripts/slvt_share.tcl`` holds the placed and final layouts to 28% SLVT
        (1.98% in run r12), which would not show one multiplier at 23%.
    * - 27

@@ -118,9 +118,9 @@ The test command is:
 
 It runs the reference model's self-check, checks that the committed bench cases equal the
 generator's output, lints the RTL, runs `signoff run --only lock,design,bench,coverage,mutants`,
-synthesizes, runs the layout flow through detailed placement, proves the placed netlist equal to
-the RTL, runs `signoff run --early` on the placed DEF, and checks the placed design against the
-floorplan, scan, slice, supply and SLVT rules. `.ci/run` calls it. It takes about 20 minutes.
+synthesizes and checks that the netlist has no SLVT cell, runs the layout flow through detailed
+placement, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed
+DEF, and checks the placed design against the floorplan, scan, slice, supply and SLVT rules. `.ci/run` calls it. It takes about 20 minutes.
 The project's own checks, and how each was seen to fail, are listed in
 [doc/checks.rst](doc/checks.rst).
 
