@@ -26,10 +26,13 @@ missing tool, file or report) fails as well.
      - A netlist copy with one XOR2 changed to XNOR2
    * - ``scripts/check_floorplan.tcl``
      - Utilization, keep-outs, macro orientation and grid, pin edges, routing layers, scan
-       chains, and the lane slices' sites, order and pitch
+       chains, and the lane slices' sites, order and pitch. Every chain holds registers of
+       one clock branch only, found by following each register's clock up through buffers
+       and clock gates to the divider gate (``clk_div2``) or the ``clk`` port
      - A DEF with a bank mirrored and a scan pin moved; a DEF with one slice register moved;
        a slice definition with two columns swapped; a chain table with one chain's length,
-       or its inversion parity, changed
+       or its inversion parity, changed; a placed DEF with a ``clk_div2`` register and a
+       ``clk`` register swapped between chains 17 and 14
    * - ``scripts/check_supply.tcl``
      - Every instance supply pin is on a supply net, and the nets have grid shapes and pins
      - A DEF with a bank's VDD pin taken off its net; its first real run also found 1,368 open

@@ -172,11 +172,12 @@ Where nothing covers a finding, the column says so and names what the fix rests 
      - Chains pass between the branches through a lockup latch. The stitch keeps the
        ``clk_div2`` registers in chains of their own, so no chain crosses and no latch is
        needed.
-     - No test. The fix rests on the scan stitch, which puts the 183 ``clk_div2``
-       registers in a chain of their own (chain 17 in the chain table of run r13), and
-       on the re-stitch keeping each chain's flops. The floorplan check finds no lockup
-       latch. The scan shift simulation of the final netlist would pass with a chain
-       that crosses the branches.
+     - ``scripts/check_floorplan.tcl`` (scan chains on one clock branch), in CI on the
+       placed layout and in the project checks on the routed layout. It fails when a chain
+       holds registers of both branches, or a register whose branch cannot be traced. On
+       the release layout, placed and routed, chain 17 holds the 183 ``clk_div2`` registers
+       and the other 31 chains only ``clk`` registers. The scan shift simulation alone would
+       pass a chain that crosses the branches.
    * - 21
      - After scan the registers and memories hold arbitrary values.
      - minor

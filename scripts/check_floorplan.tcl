@@ -64,6 +64,59 @@ proc signal_inputs {inst} {
   return $inputs
 }
 
+proc clock_branch {inst} {
+  global branch_of_net
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return "(clock pin open)"
+  }
+
+  # Walk up to the divider gate or the clock port
+  set net [$clock getNet]
+  set path {}
+  for {set step 0} {$step < 100} {incr step} {
+    set name [$net getName]
+    if {[info exists branch_of_net($name)]} {
+      set branch $branch_of_net($name)
+      break
+    }
+    lappend path $name
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      set branch "(undriven clock net $name)"
+      break
+    }
+    if {[string match *dbBTerm* $driver]} {
+      set branch [expr {[$driver getName] eq "clk" ? "clk" : "(clocked from port [$driver getName])"}]
+      break
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match u_clocks.u_div_gate.* [plain [$source getName]]]} {
+      set branch clk_div2
+      break
+    } elseif {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[llength [signal_inputs $source]] == 1 && [regexp {^(BUF|INV|HB)} $master]} {
+      set net [[lindex [signal_inputs $source] 0] getNet]
+    } else {
+      set branch "(clocked from [plain [$source getName]], $master)"
+      break
+    }
+    if {$net eq "NULL"} {
+      set branch "(open clock input on [plain [$source getName]])"
+      break
+    }
+  }
+  if {$step == 100} {
+    set branch "(no clock source within 100 levels)"
+  }
+  foreach name $path {
+    set branch_of_net($name) $branch
+  }
+  return $branch
+}
+
 proc check_design {} {
   foreach name {CHECK_LEFS CHECK_FLOORPLAN_DEF CHECK_DEF CHECK_CONFIG} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -311,6 +364,7 @@ proc check_design {} {
   set scan_inputs [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
   set scan_outputs [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out\[*\]}]]
   set chains {}
+  set chain_flops {}
   set chained 0
   for {set index 0} {$index < $scan_outputs} {incr index} {
     set port [$block findBTerm "scan_out\[$index\]"]
@@ -321,6 +375,7 @@ proc check_design {} {
     set last ""
     set start ""
     set broken ""
+    set flops {}
     for {set step 0} {$step < 100000} {incr step} {
       if {$net eq "NULL"} {
         set broken "open net"
@@ -339,6 +394,7 @@ proc check_design {} {
       set master [[$inst getMaster] getName]
       if {[$inst findITerm SI] ne "NULL"} {
         incr length
+        lappend flops $inst
         if {[string match QN [[$driver getMTerm] getName]]} {
           incr inversions
         }
@@ -377,6 +433,7 @@ proc check_design {} {
     report [expr {[llength $problems] == 0}] "scan chain $index" \
       "$length flops, $inversions inversions, $lockups lockup latches, from $start, last $last[expr {[llength $problems] ? "; [join $problems {; }]" : ""}]"
     dict set chains $index [list $length $inversions]
+    dict set chain_flops $index $flops
   }
   report [expr {[dict size $chains] == 32 && $scan_inputs == 32 && $scan_outputs == 32}] "scan chain count" \
     "[dict size $chains] complete chains, $scan_inputs scan inputs, $scan_outputs scan outputs, 32 planned"
@@ -387,6 +444,35 @@ proc check_design {} {
     }
   }
   report [expr {$scan_flops == $chained}] "scan flops in chains" "$chained of $scan_flops"
+
+  # Sort each chain's flops by clock branch
+  # Every chain must stay on one branch. A chain from clk into clk_div2 would need a lockup
+  # latch or about 110 ps of hold fixing, and the shift simulation would not show it.
+  set on_one 0
+  set divided {}
+  set mixed {}
+  set unknown {}
+  dict for {index flops} $chain_flops {
+    set counts [dict create]
+    foreach inst $flops {
+      set branch [clock_branch $inst]
+      if {$branch ni {clk clk_div2}} {
+        lappend unknown "[plain [$inst getName]] $branch"
+      }
+      dict incr counts $branch
+    }
+    set text [join [lmap {branch count} $counts {string cat $count " " $branch}] {, }]
+    if {[dict size $counts] == 1 && [lindex [dict keys $counts] 0] in {clk clk_div2}} {
+      incr on_one
+      if {[dict exists $counts clk_div2]} {
+        lappend divided "chain $index: $text"
+      }
+    } else {
+      lappend mixed "chain $index: $text"
+    }
+  }
+  report [expr {$on_one == $scan_outputs && [llength $divided] > 0}] "scan chains on one clock branch" \
+    "$on_one of $scan_outputs[expr {[llength $divided] ? " ([join $divided {; }])" : ", no chain on clk_div2"}][expr {[llength $mixed] ? "; mixed [join $mixed {; }]" : ""}][expr {[llength $unknown] ? "; [llength $unknown] without a branch, first [lindex $unknown 0]" : ""}]"
 
   # Compare with the chain table of the flow
   # Lengths must match and inversions only in parity: repair after stitching may put a pair of
