@@ -160,3 +160,12 @@ layout, and passed with no judged marker. How many windows the five draws cover 
 not counted. LVS traces the GDS's metal and vias to the cells' pins and extracts no device, and
 the memories are black boxes in both. The flow's own drop estimate (``make ir-estimate``) was not
 run again; r12 gave 3.55% on VDD and 3.13% on VSS at SS.
+
+After the run
+-------------
+
+Two checks were added after the release, for design review findings 20 and 26, and both were run
+on this run's build. The floorplan check's new item passed on the placed and the routed DEF
+(``scan chains on one clock branch: 32 of 32 (chain 17: 183 clk_div2)``, 100 items, 0 failed).
+``make check-synth-vt``, now in CI, counted 64,952 LVT cells, the 7 memories and no RVT or SLVT
+cell in the synthesized netlist.

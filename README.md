@@ -85,8 +85,9 @@ Open or weak, with the reason:
   the GDS.
 - Branch coverage is 99.7%. Two implicit `else` arms in the egress cannot be reached, and no
   exclusion was added.
-- Four design review findings (11, 20, 26, 27) have no test, and their rows say what the fix
-  rests on. The count behind finding 27 does not show its case.
+- Two design review findings (11 and 27, a third lane) have no test, and their rows say what
+  the fix rests on. The count behind finding 27 does not show its case. Findings 20 and 26 got
+  their checks after the release run, and both passed on its build.
 - The closed-gate check (`make gate-hide`) runs four-state from one seeded start with the
   memories at zero, and does not check the 442 lane segment and sum registers.
 - The Murphi models of the slot ordering are cut down (three segments in flight, two positions,
