@@ -237,10 +237,12 @@ the supply (6.25 mV on ``VDD`` at FF). The drop on ``VSS`` is at most 0.74%.
 
 The requirements allow a static drop of 3% on each rail, shared out between the levels
 because their drops add. The top level's grid and bumps therefore have 2.19% of the supply
-left on ``VDD`` and 2.26% on ``VSS`` at the worst corner, at the block's straps. The layout flow's own estimate of the block's drop, with
-the workload's activity at SS, reads 3.55% on ``VDD`` and 3.13% on ``VSS`` (run r12). The two
-analyses model the grid differently and their 5 to 6 times difference was not explained, so
-treat the block's share as uncertain and keep margin at the top level.
+left on ``VDD`` and 2.26% on ``VSS`` at the worst corner, measured at the block's straps.
+
+The layout flow's own estimate of the block's drop, with the workload's activity at SS, reads
+3.55% on ``VDD`` and 3.13% on ``VSS`` (run r12). The two analyses model the grid differently,
+and their difference of 5 to 6 times was not explained, so treat the block's share as
+uncertain and keep margin at the top level.
 
 Resets
 ------
