@@ -15,9 +15,20 @@ module brd_sample_bank (
     logic         read_q;
     logic         read_enable;
     logic         read_clk;
+    logic         ram_clk;
+
+    // Gate the macro's clock on its chip enable
+    // A macro clocked with its chip enable low changes no word and drives no new read data, so
+    // the gate opens exactly on an access. It is the only gate between clk and the macro.
+    brd_memory_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (ce),
+        .scan_en   (scan_en),
+        .gated_clk (ram_clk)
+    );
 
     fakeram_256x128 u_ram (
-        .clk     (clk),
+        .clk     (ram_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),

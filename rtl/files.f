@@ -1,5 +1,6 @@
 rtl/brd_sync.sv
 rtl/brd_clock_gate.sv
+rtl/brd_memory_clock_gate.sv
 rtl/brd_sample_bank.sv
 rtl/brd_state_ram.sv
 rtl/brd_codeword_ram.sv

@@ -30,6 +30,7 @@ waivers="$lint_dir/waivers.vlt"
 cat > "$waivers" << 'EOF'
 `verilator_config
 lint_off -rule LATCH -file "*tb/models/ICGx1_ASAP7_75t_L.v"
+lint_off -rule LATCH -file "*tb/models/ICGx8DC_ASAP7_75t_L.v"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/snohomish_brd.sv" -match "*scan_in*"
 EOF
 
