@@ -15,7 +15,8 @@ include tools/pnr.mk
 -include tools/route.mk
 
 .PHONY: ci model model-test cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
-  signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table
+  signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table \
+  hold-buffers
 
 # Model-check the codeword-slot ordering, outside CI
 MODEL_SECONDS ?= 300
@@ -126,6 +127,13 @@ ir-activity:
 pin-table: views
 	python3 scripts/pin_table.py $(VIEWS_DIR)/snohomish_brd.lef doc/pins.rst
 
+# Count the hold buffers of the finished layout, and hold those on the memories' inputs to
+# release 1.0's 359 and 10%
+HOLD_BUFFERS_MEMORY_LIMIT ?= 394
+hold-buffers: final
+	HOLD_BUFFERS_LEFS="$(ASAP7_LEFS)" HOLD_BUFFERS_DEF=$(FINAL).def \
+	  HOLD_BUFFERS_MEMORY_LIMIT=$(HOLD_BUFFERS_MEMORY_LIMIT) openroad -exit -no_init scripts/hold_buffers.tcl
+
 # Run the project's own checks on the finished layout
 project-checks: final
 	@printf '%s\n' $(foreach lef,$(ASAP7_LEFS),'read_lef $(lef)') 'read_def $(FINAL).def' \
@@ -140,7 +148,8 @@ project-checks: final
 	  "views_top=$(MAKE) --no-print-directory views-top" \
 	  "pin_table=python3 scripts/pin_table.py $(VIEWS_DIR)/snohomish_brd.lef --check doc/pins.rst" \
 	  "clock_gating=$(MAKE) --no-print-directory clock-gating" \
-	  "gate_hide=$(MAKE) --no-print-directory gate-hide"
+	  "gate_hide=$(MAKE) --no-print-directory gate-hide" \
+	  "hold_buffers=$(MAKE) --no-print-directory hold-buffers"
 
 # Rebuild to GDS and sign off in full, both modes, with the project's checks beside it
 SIGNOFF_FLAGS ?=

@@ -164,7 +164,66 @@ gate and load on enables.
      - read flag and registered read data
      - a read, the read flag
 
-The following registers stay on the free clock.
+Memory gates
+^^^^^^^^^^^^
+
+Each memory wrapper drives its macro's clock pin through a gate of its own,
+``u_clock_gate`` (``brd_memory_clock_gate``). Its enable is the macro's chip
+enable for that edge, the OR of every access that any unit issues to the macro
+in that cycle, and nothing else. A macro clocked with its chip enable low writes
+no word and drives no new read data, so a closed memory gate hides nothing that
+the design reads, and the macros have no reset to reach. In shift, ``scan_en``
+opens the memory gates as it opens every other gate. Each memory gate is one
+level below ``clk``, like the register gates, and is the only gate that drives a
+macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Gate
+     - Macro
+     - Enable, the chip enable
+   * - ``g_bank[b].u_bank.u_clock_gate``
+     - sample bank ``b``
+     - an ingress write to the bank, a read by its lane
+   * - ``u_state_ram.u_clock_gate``
+     - state table
+     - a lane's state read, a write-back, a host read or write in its
+       ``axil_phase`` cycle
+   * - ``g_cw_mem[m].u_cw_mem.u_clock_gate``
+     - codeword memory ``m``
+     - a combined write, a lane's read of a pending word's old value, an egress
+       read
+
+Some reads open a gate although their data are not used: a combiner read of a
+word whose valid flag is clear, a read that the same-frame bypass overrides, and
+an egress read of a word that was never written. They cost little power, and
+leaving them in keeps each enable equal to its chip enable.
+
+The memory gate is ``ICGx8DC_ASAP7_75t_L``, the kit's strongest integrated
+clock gate, because it drives the macro's 25 fF clock pin alone. From the kit's
+timing tables, with a 40 ps input edge and 30 fF of load (the pin and a short
+net), it gives the macro an edge of 48 ps at SS, 31 ps at TT and 23 ps at FF,
+within the 60 ps clock slew aim at every corner and the macros' 227 ps
+transition limit, for 39 ps of delay at SS. The smallest gate (``ICGx1``) gives
+348 ps at SS, and ``ICGx5`` 77 ps. A small gate with a buffer after it meets the
+aim too, but adds a stage and about 25 ps to the path that the join times.
+
+The gate stands beside its macro's clock pin, outside the macro's keep-out ring,
+about 2.5 um from the pin, so the net from gate to macro is short. Its clock pin
+comes off ``clk`` before the tree is built and joins the register tree after it,
+at a net where the macro's clock pin, after the gate's own delay, is at least
+5 ps ahead of every register that writes the macro at SS and FF. The joins are
+made after every other step that changes the clock nets, so the gate-to-macro
+netlist that they time is the one that is routed. The chip enable meets the
+gate, whose clock arrives earlier than the macro's by the gate's delay, so it is
+timed against the gate's clock pin.
+
+Free clock
+^^^^^^^^^^
+
+The following registers stay on the free clock. No macro is on the free clock.
 
 .. list-table::
    :header-rows: 1

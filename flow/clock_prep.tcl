@@ -74,19 +74,44 @@ foreach inst $root_cells {
   $inst setPlacementStatus FIRM
 }
 
-# Take the memories' clock pins off the clock
-# The tree is then balanced over the registers alone, and the step after it
-# joins each memory ahead of the registers that write it. Left on, the
-# memories would be balanced like registers or get a tree of their own.
-set ::memory_clock_pins {}
-foreach iterm [$root_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$root_net getName]]
+# Take the memory gates off the clock
+# Each macro's clock pin hangs on its own gate, and the gate's clock pin
+# comes off clk before the tree. The tree is then balanced over the
+# registers alone, and the step after it joins each gate where its macro,
+# after the gate's own delay, is ahead of the registers that write it. Left
+# on, each gate would be balanced like a register gate, and its macro would
+# land after its writers by the gate's delay.
+set ::memory_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gates {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq $root_net} {
+      utl::error FLW 955 "Memory [$inst getName] is clocked straight from [$root_net getName], not through its gate."
+    }
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+        lappend gates $gate [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $gates] != 2} {
+    utl::error FLW 956 "Memory [$inst getName] has [expr {[llength $gates] / 2}] gates on its pins, not one."
+  }
+  lassign $gates gate pin
+  if {[[$gate findITerm CLK] getNet] ne $root_net} {
+    utl::error FLW 957 "Memory gate [$gate getName] is not clocked from [$root_net getName]."
+  }
+  lappend ::memory_gates [list [$gate getName] [$inst getName] $pin]
 }
-foreach entry $::memory_clock_pins {
-  lassign $entry name pin net
-  [[$block findInst $name] findITerm $pin] disconnect
+foreach entry $::memory_gates {
+  [[$block findInst [lindex $entry 0]] findITerm CLK] disconnect
 }
-puts "Clock prep: [llength $::memory_clock_pins] memory clock pins taken off [$root_net getName]"
+puts "Clock prep: [llength $::memory_gates] memory gates taken off [$root_net getName]"

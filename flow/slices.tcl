@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# Place the memory gates first, so that the columns see them
+source [file join [file dirname [info script]] memory_gates.tcl]
+
 # Read the columns
 source $::env(LANE_SLICE_COLUMNS)
 foreach column $lane_slice_columns {

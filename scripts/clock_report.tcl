@@ -26,6 +26,7 @@ proc need_file {path} {
 set corner [setting CLOCK_REPORT_CORNER]
 set insertion_limits [setting CLOCK_REPORT_INSERTION_PS]
 set skew_limit [setting CLOCK_REPORT_SKEW_PS]
+set memory_slew_limit [setting CLOCK_REPORT_MEMORY_SLEW_PS]
 if {[llength $insertion_limits] % 2 != 0} {
   fail "CLOCK_REPORT_INSERTION_PS is not a list of clock and limit pairs"
 }
@@ -353,6 +354,61 @@ foreach name $memories {
   if {$memory_late > $first} {
     lappend failures [format "%s clocked %.1f ps after a writer at %s" $name \
       [expr {$memory_late - $first}] $corner]
+  }
+}
+
+# Read a memory model's transition limit in ps
+# The memory models set one default limit for every pin, in their own time
+# unit, which the timer does not report as a property.
+proc memory_transition_limit {master} {
+  foreach lib [setting CLOCK_REPORT_LIBS] {
+    if {[file tail $lib] ne "$master.lib"} {
+      continue
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit] ||
+        ![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit] ||
+        [regexp -all {\smax_transition\s*:} $text] > 0} {
+      fail "cannot read one transition limit and its time unit from [file tail $lib]"
+    }
+    return [expr {$unit eq "ns" ? 1000.0 * $limit : $limit}]
+  }
+  fail "no model of memory $master among the libraries"
+}
+
+# Hold each memory's clock pin to its own gate and its slew limits
+# The pin must hang straight on a clock gate that drives nothing else, and
+# the edge there must meet the aim and the macro's own transition limit.
+foreach name $memories {
+  set memory_pin [dict get $memory_pins $name]
+  set iterm [[$block findInst $name] findITerm [get_property [get_pins $memory_pin] lib_pin_name]]
+  set net [$iterm getNet]
+  set drivers {}
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      lappend drivers [$pin getInst]
+    } elseif {[$pin isInputSignal]} {
+      incr loads
+    }
+  }
+  if {[llength $drivers] != 1 || ![string match ICG* [[[lindex $drivers 0] getMaster] getName]]} {
+    lappend failures [format "%s is not clocked straight from a clock gate at %s" $name $corner]
+    continue
+  }
+  set gate [lindex $drivers 0]
+  if {$loads != 1} {
+    lappend failures [format "gate %s of %s drives %d pins at %s" [$gate getName] $name $loads $corner]
+  }
+  set slew [get_property [get_pins $memory_pin] slew_max]
+  set lib_limit [memory_transition_limit [[[$block findInst $name] getMaster] getName]]
+  puts [format "clock_report: %-8s %-32s through %-34s slew %5.1f ps (limits %s and %.0f)" \
+    $corner [string map {\\ {}} $name] "[string map {\\ {}} [$gate getName]] ([[$gate getMaster] getName])" \
+    $slew $memory_slew_limit $lib_limit]
+  if {$slew > $memory_slew_limit || $slew > $lib_limit} {
+    lappend failures [format "%s clock slew %.1f ps over its limits at %s" $name $slew $corner]
   }
 }
 
