@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_CONFIG) \
   $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl macros.tcl pdn.tcl scan_swap.tcl) \
   $(PROJECT_DIR)/tools/pnr.mk
 PLACE_GP_INPUTS := $(FLOW_STAMPS)/floorplan.hash \
-  $(addprefix $(PROJECT_DIR)/flow/,pins.tcl slices.tcl lane_slices.tcl scan_stitch.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,pins.tcl memory_gates.tcl slices.tcl lane_slices.tcl scan_stitch.tcl)
 PLACE_INPUTS := $(FLOW_STAMPS)/place-gp.hash
 
 .PHONY: floorplan place-gp place layout-image check-floorplan pnr-force

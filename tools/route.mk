@@ -130,6 +130,7 @@ report_libs = $(foreach flavor,LVT RVT SLVT,$(foreach group,$(report_lib_groups)
 # The script runs in openroad as well, given CLOCK_REPORT_TOOL.
 CLOCK_REPORT_INSERTION_PS ?= clk 350 clk_div2 420
 CLOCK_REPORT_SKEW_PS ?= 80
+CLOCK_REPORT_MEMORY_SLEW_PS ?= 60
 CLOCK_REPORT_TOOL ?= $(LAYPNR)
 clock-report: $(FLOW_STAMPS)/final.done
 	@failed=0; \
@@ -139,7 +140,7 @@ clock-report: $(FLOW_STAMPS)/final.done
 	  CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_LIBS="$$libs" CLOCK_REPORT_LEFS="$(ASAP7_LEFS)" \
 	    CLOCK_REPORT_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    CLOCK_REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc \
-	    CLOCK_REPORT_INSERTION_PS="$(CLOCK_REPORT_INSERTION_PS)" CLOCK_REPORT_SKEW_PS=$(CLOCK_REPORT_SKEW_PS) \
+	    CLOCK_REPORT_INSERTION_PS="$(CLOCK_REPORT_INSERTION_PS)" CLOCK_REPORT_SKEW_PS=$(CLOCK_REPORT_SKEW_PS) CLOCK_REPORT_MEMORY_SLEW_PS=$(CLOCK_REPORT_MEMORY_SLEW_PS) \
 	    $(CLOCK_REPORT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/scripts/clock_report.tcl \
 	    > $(FLOW_DIR)/clock_report_$$corner.log 2>&1; \
 	  grep -E "^clock_report:|ERROR" $(FLOW_DIR)/clock_report_$$corner.log; \
