@@ -16,7 +16,7 @@ include tools/pnr.mk
 
 .PHONY: ci model model-test cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
   signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table \
-  hold-buffers
+  hold-buffers gate-activity
 
 # Model-check the codeword-slot ordering, outside CI
 MODEL_SECONDS ?= 300
@@ -127,6 +127,10 @@ ir-activity:
 pin-table: views
 	python3 scripts/pin_table.py $(VIEWS_DIR)/snohomish_brd.lef doc/pins.rst
 
+# Check that every gate closes in the idle gaps of the idle_gaps run, in both simulators
+gate-activity:
+	bash tools/gate_activity.sh --both
+
 # Count the hold buffers of the finished layout, and hold those on the memories' inputs to
 # release 1.0's 359 and 10%
 HOLD_BUFFERS_MEMORY_LIMIT ?= 394
@@ -149,7 +153,8 @@ project-checks: final
 	  "pin_table=python3 scripts/pin_table.py $(VIEWS_DIR)/snohomish_brd.lef --check doc/pins.rst" \
 	  "clock_gating=$(MAKE) --no-print-directory clock-gating" \
 	  "gate_hide=$(MAKE) --no-print-directory gate-hide" \
-	  "hold_buffers=$(MAKE) --no-print-directory hold-buffers"
+	  "hold_buffers=$(MAKE) --no-print-directory hold-buffers" \
+	  "gate_activity=$(MAKE) --no-print-directory gate-activity"
 
 # Rebuild to GDS and sign off in full, both modes, with the project's checks beside it
 SIGNOFF_FLAGS ?=
@@ -162,22 +167,26 @@ signoff: synth final
 	  grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log; \
 	  test $$checks -eq 0 || status=1; exit $$status
 
-# Power of an idle period on the finished layout
+# Power of an idle period on the finished layout, held to its goals; the bench and placement give
+# the figures of the locked goals
+IDLE_CHECKS := bench,placement,power,goals
 idle-power: final
-	signoff run signoff/idle_power.toml --only power -j 4 --out $(SIGNOFF_OUT)/idle
+	signoff run signoff/idle_power.toml --only $(IDLE_CHECKS) -j 4 --out $(SIGNOFF_OUT)/idle
 
-# Power and static drop on the workload at the slow and fast corners, side by side; sign-off's own
-# run gives TT
+# Power and static drop on the workload, and the power of an idle period, at the slow and fast
+# corners, side by side; sign-off's own run gives the workload at TT and idle-power the idle period
+CORNER_POWER_RUNS := power_ss power_ff idle_power_ss idle_power_ff
 corner-power: final
 	@mkdir -p $(SIGNOFF_OUT)
-	@for corner in ss ff; do \
-	  signoff run signoff/power_$$corner.toml --only power,ir -j 4 --out $(SIGNOFF_OUT)/power_$$corner \
-	    > $(SIGNOFF_OUT)/power_$$corner.log 2>&1 & \
+	@for run in $(CORNER_POWER_RUNS); do \
+	  case $$run in power_*) checks=power,ir;; *) checks=power;; esac; \
+	  signoff run signoff/$$run.toml --only $$checks -j 3 --out $(SIGNOFF_OUT)/$$run \
+	    > $(SIGNOFF_OUT)/$$run.log 2>&1 & \
 	done; wait
-	@status=0; for corner in ss ff; do \
-	  grep -E '^(PASS|FAIL|N/A)' $(SIGNOFF_OUT)/power_$$corner.log; \
-	  grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/power_$$corner.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/power_$$corner.log || \
-	    { echo "corner-power: $$corner did not pass, see $(SIGNOFF_OUT)/power_$$corner.log"; status=1; }; \
+	@status=0; for run in $(CORNER_POWER_RUNS); do \
+	  grep -E '^(PASS|FAIL|N/A)' $(SIGNOFF_OUT)/$$run.log; \
+	  grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/$$run.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/$$run.log || \
+	    { echo "corner-power: $$run did not pass, see $(SIGNOFF_OUT)/$$run.log"; status=1; }; \
 	done; exit $$status
 
 # Release run from a clean checkout: the sign-off with the release bars and the project's checks,
@@ -189,12 +198,12 @@ release:
 	@start=$$(date +%s); \
 	{ echo "release: commit $$(git rev-parse HEAD)"; echo "release: started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; } > $(RELEASE_RECORD); \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release; status=$$?; \
-	signoff run signoff/idle_power.toml --only power -j 4 --out $(SIGNOFF_OUT)/idle > $(SIGNOFF_OUT)/idle.log 2>&1 & idle=$$!; \
+	signoff run signoff/idle_power.toml --only $(IDLE_CHECKS) -j 3 --out $(SIGNOFF_OUT)/idle > $(SIGNOFF_OUT)/idle.log 2>&1 & idle=$$!; \
 	$(MAKE) --no-print-directory corner-power || status=1; \
 	wait $$idle || status=1; \
 	end=$$(date +%s); \
 	{ echo "release: ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), $$(( (end - start) / 60 )) min $$(( (end - start) % 60 )) s"; \
 	  grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log; cat $(FINAL_CHECKS)/summary.txt; \
-	  for run in power_ss power_ff idle; do echo "release: $$run"; grep -E '^(PASS|FAIL|N/A|figures)' $(SIGNOFF_OUT)/$$run.log; done; \
+	  for run in $(CORNER_POWER_RUNS) idle; do echo "release: $$run"; grep -E '^(PASS|FAIL|N/A|figures)' $(SIGNOFF_OUT)/$$run.log; done; \
 	  test $$status -eq 0 && echo "release: PASS" || echo "release: FAIL"; } >> $(RELEASE_RECORD); \
 	cat $(RELEASE_RECORD); exit $$status

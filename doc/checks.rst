@@ -63,14 +63,22 @@ missing tool, file or report) fails as well.
    * - ``scripts/clock_report.tcl``
      - Clock insertion and skew from the routed database and its parasitics, one corner a
        session, against 350, 420 and 80 ps, every memory clocked before the first register
-       that writes it, and every clock gate one level below ``clk``
-     - An insertion limit of 200 ps (235.5 ps at SS reported as over), the same limit on
+       that writes it, and every clock gate one level below ``clk``. Each memory's clock pin
+       hangs straight on its own gate, which drives nothing else, with an edge within the
+       60 ps aim and the memory model's 227 ps transition limit
+     - A DEF copy with bank 0's memory gate swapped for ``ICGx1`` (230.4 ps of edge at the
+       macro, clocked 97.6 ps after a writer and 116.0 ps of skew at SS, all four reported).
+       An insertion limit of 200 ps (235.5 ps at SS reported as over), the same limit on
        ``clk_div2`` alone (256.9 ps at SS), and a skew limit of 40 ps (45.4 ps at SS). DEF
        copies with the state RAM's clock pin moved onto a later register leaf (clocked 37.6 ps
        after a writer at SS), the combiner's pipe gate clocked from the state RAM's read gate,
        and the divider gate clocked from a later buffer (111.1 ps of skew across the clocks at
        SS). It also fails when the parasitics warn on reading or miss a clock net, as on a SPEF
        copy without one leaf clock net.
+   * - ``scripts/hold_buffers.tcl`` (``make hold-buffers``)
+     - The finished layout's hold buffers, and those on the memories' inputs, at most 394
+       there (release 1.0's 359 and 10%)
+     - The release 1.0 layout against a limit of 300 (359 reported as over)
    * - ``make views-top``
      - The timing models of each corner, with a top-level register on every timed pin and
        the integration notes' AXI4-Lite exceptions, meet setup and hold
@@ -92,9 +100,32 @@ missing tool, file or report) fails as well.
      - A DEF copy with a staging gate's clock pin moved onto the sum gate's output (252
        registers below two gates)
    * - ``tools/gate_hide.sh`` (``make gate-hide``)
-     - No closed clock gate hides a register whose input differs from its output, in every
-       bench run on the synthesized netlist, after the main reset has acted
-     - A netlist whose egress beat gate lost ``tvalid_q`` from its enable (run r11)
+     - No closed clock gate hides a register whose input differs from its output, and no
+       closed memory gate (a gate whose clock reaches a macro's clock pin) meets the macro's
+       chip enable ``ce_in`` high at an edge, in every bench run on the synthesized netlist,
+       after the main reset has acted. It names the gate, the macro and the edge. It fails on
+       fewer than seven memory gates, a macro it cannot read (no single rising-edge clock,
+       ``ce_in`` missing or open), an unknown gate enable, an unknown chip enable behind a closed
+       gate, and a memory gate whose macro no run accessed
+     - A netlist whose egress beat gate lost ``tvalid_q`` from its enable (run r11). A netlist
+       synthesized from an RTL copy whose codeword memory gates' enable left out the egress
+       read (``GATE_HIDE_DIR=build/gate_hide_trials/no_egress_read/check tools/gate_hide.sh
+       build/gate_hide_trials/no_egress_read/synth/snohomish_brd.v workload``) failed with
+       ``closed memory gate g_cw_mem[0].u_cw_mem.u_clock_gate.u_icg hides an access of macro
+       g_cw_mem[0].u_cw_mem.u_ram`` at the edge at 3,521.774 ns, 3.1 ns before the bench saw
+       the wrong beat. Netlist copies with bank 0's memory gate taken out or the state RAM's
+       ``ce_in`` left open, macro Liberty copies with a falling-edge or clockless write, a
+       wrong chip enable pin name and a bar of eight memory gates failed before the runs. A
+       stub simulator whose runs passed without accessing ``g_cw_mem[1]``, and one whose logs
+       had no memory gate lines, failed the script
+   * - ``tb/gate_activity.sv`` (``make gate-activity``)
+     - In each idle gap of the ``idle_gaps`` run, from the 256th quiet cycle on, every gate but
+       the divider's is closed and no macro is clocked, in both simulators; it fails when it
+       finds no gate or checks fewer than the case's eleven gaps
+     - RTL copies with the state table's memory gate enable tied to 1, the egress drain gate's
+       enable tied to 1, and a codeword memory clocked straight from ``clk`` (each named at the
+       first checked cycle of gap 1). A settle time of 3,000 cycles (3 of 11 gaps checked), a run
+       of another test, and a build without the gate probes
    * - ``make ir-estimate``
      - The flow's own static drop estimate, fed at the M9 straps with the workload's activity;
        it fails without the activity file or without a figure for each net

@@ -248,6 +248,30 @@ The following registers stay on the free clock. No macro is on the free clock.
    * - reset synchronizers
      - sample an asynchronous input on every edge
 
+Gates in idle
+^^^^^^^^^^^^^
+
+When the block has nothing to do, its clocks stop at the gates. The rule is stated at the ports,
+so that a testbench can judge it. A cycle is quiet when both resets are released, ``scan_en`` is
+low, no sample, descriptor or codeword beat is offered, no AXI4-Lite write is open, every segment
+taken at the sample port has its descriptor, and every codeword that the descriptors taken so far
+close has left the block. Register reads may go on in a quiet cycle. From the 256th cycle of an
+unbroken run of quiet cycles on, every register gate is closed (enable and ``scan_en`` low) except
+``u_clocks.u_div_gate``, every memory gate is closed, and no macro's clock pin rises.
+
+The divider gate stays open every second cycle, because it makes ``clk_div2`` and its enable is
+the toggling ``phase_q``. The AXI4-Lite slave behind it must see each ``clk_div2`` edge to answer
+a host, which may read at any time. No memory gate is allowed open, because no segment, combine,
+drain, write-back or host command is left in a quiet run.
+
+The 256 cycles are the 69 measured in the ``idle_gaps`` run (the latest cycle of a quiet run in
+which a gate other than the divider's was open, in both simulators) with a margin, rounded up to a
+power of two. The ports do not show a lane still finishing a segment of a codeword that stays open
+across a gap, which is what kept gates open for up to 69 cycles there. Traffic whose last work
+before a gap is such a segment, completed at the sample port just before the gap, would need up to
+one segment latency (544 cycles) after the last port event. ``tb/gate_activity.sv`` checks the rule
+in the ``idle_gaps`` run.
+
 Each gate's enable is timed at SS against the gate's own clock pin, which the
 tree reaches earlier than the registers behind the gate. A register's enable
 logic is a few levels from registers, and no enable comes from an input port.
@@ -871,6 +895,11 @@ layout, which had most of its registers on the free clock:
   phase and rate reaches or stays below.
 - The egress output queue is cut from four words to two, the depth that keeps the drain's
   rate, and its issue limit follows.
+
+Release 1.1 makes one more change, for power. Release 1.0's sign-off power report (run r14)
+gave each memory macro 3.03 mW at TT for its clock alone, 21.2 mW for the seven, on the workload
+and in an idle period alike, because the macro clocks ran free. Each memory's clock is now gated
+on its chip enable, as the Memory gates section gives.
 
 The outline stays as frozen (``CORE_SIZE_UM`` in the flow settings), although the synthesized
 area moves a little with such changes.

@@ -26,6 +26,7 @@ KEPT_GROUPS = {'cell', 'pin', 'bus', 'ff', 'latch', 'statetable', 'memory', 'ff_
 PIN_KEYS = {'direction', 'function', 'clock', 'state_function', 'clock_gate_clock_pin',
             'clock_gate_enable_pin', 'clock_gate_test_pin', 'clock_gate_out_pin'}
 STATE_KEYS = {'clocked_on', 'next_state', 'clear', 'preset', 'data_in', 'enable', 'clocked_on_also'}
+WRITE_KEYS = {'clocked_on'}
 
 
 def open_text(path):
@@ -38,6 +39,7 @@ def read_liberty(path, cells):
     stack = []
     cell = None
     item = None
+    write = None
     try:
         source = open_text(path)
     except OSError as error:
@@ -49,6 +51,10 @@ def read_liberty(path, cells):
                     match = ATTRIBUTE.match(line)
                     if match and match.group(1) in item['keys']:
                         item['attributes'][match.group(1)] = match.group(2).strip()
+                elif write is not None and len(stack) == write['depth'] and ':' in line:
+                    match = ATTRIBUTE.match(line)
+                    if match and match.group(1) in write['keys']:
+                        write['attributes'][match.group(1)] = match.group(2).strip()
                 elif cell is not None and stack and stack[-1] == 'cell' and ':' in line:
                     match = ATTRIBUTE.match(line)
                     if match and match.group(1) == 'clock_gating_integrated_cell':
@@ -63,7 +69,7 @@ def read_liberty(path, cells):
                 opens -= 1
                 if kind == 'cell' and len(stack) == 2:
                     cell = {'name': name, 'pins': {}, 'states': [], 'icg_kind': None, 'memory': False,
-                            'source': path}
+                            'writes': [], 'source': path}
                     cells.setdefault(name, cell)
                 elif cell is not None and kind in ('pin', 'bus') and len(stack) == 3:
                     item = {'keys': PIN_KEYS, 'attributes': {}, 'depth': 3}
@@ -76,6 +82,10 @@ def read_liberty(path, cells):
                     cell['states'].append({'kind': 'statetable', 'attributes': {}, 'variables': []})
                 elif cell is not None and kind == 'memory' and len(stack) == 3:
                     cell['memory'] = True
+                elif cell is not None and kind == 'memory_write' and len(stack) == 4:
+                    # A macro's write port, inside its data pin or bus: the clock that writes it
+                    write = {'keys': WRITE_KEYS, 'attributes': {}, 'depth': 4}
+                    cell['writes'].append(write)
             stack.extend(['{'] * opens)
             for _ in range(bare.count('}')):
                 if not stack:
@@ -83,13 +93,20 @@ def read_liberty(path, cells):
                 closed = stack.pop()
                 if len(stack) == 2 and closed in ('pin', 'bus', 'ff', 'latch', 'ff_bank', 'latch_bank'):
                     item = None
+                if len(stack) == 3 and closed == 'memory_write':
+                    write = None
                 if len(stack) == 1 and closed == 'cell':
                     cell = None
                     item = None
+                    write = None
             if item is not None and len(stack) == item['depth'] and ':' in line:
                 match = ATTRIBUTE.match(line)
                 if match and match.group(1) in item['keys']:
                     item['attributes'][match.group(1)] = match.group(2).strip()
+            if write is not None and len(stack) == write['depth'] and ':' in line:
+                match = ATTRIBUTE.match(line)
+                if match and match.group(1) in write['keys']:
+                    write['attributes'][match.group(1)] = match.group(2).strip()
     if stack:
         stop(f'Liberty {path} ends inside a group')
 
@@ -227,7 +244,20 @@ def classify(cell):
         return {'class': 'gate', **roles}
 
     if cell['memory']:
-        return {'class': 'macro', 'clocks': clocked}
+        # A macro is checked only when one pin clocks it, on the rising edge, as its write ports say
+        if len(clocked) != 1:
+            stop(f'{name} has clock pins {clocked}, for which no check is defined; one is needed')
+        if not cell['writes']:
+            stop(f'{name} has no memory_write group in {cell["source"]}, so its clock edge is unknown')
+        for write in cell['writes']:
+            edge = write['attributes'].get('clocked_on')
+            if edge is None:
+                stop(f'a memory_write group of {name} has no clocked_on in {cell["source"]}')
+            tree = parse_expression(edge)
+            if tree != ('name', clocked[0]):
+                stop(f'{name} writes on "{edge}", not on the rising edge of its clock pin {clocked[0]}, '
+                     f'for which no check is defined')
+        return {'class': 'macro', 'clock': clocked[0], 'inputs': inputs}
 
     states = cell['states']
     if not states:
@@ -506,7 +536,8 @@ def net_text(key):
 
 def main():
     parser = argparse.ArgumentParser(description='Write a checker that fails when a closed clock gate '
-                                     'hides a flop whose next state differs from its stored state.')
+                                     'hides a flop whose next state differs from its stored state, or '
+                                     'an access of a memory macro whose chip enable is high.')
     parser.add_argument('netlist')
     parser.add_argument('--liberty', action='append', default=[], required=True)
     parser.add_argument('--top')
@@ -517,6 +548,10 @@ def main():
                         help='glob of gate instances whose enable is the load condition of their flops')
     parser.add_argument('--reset-flop', required=True,
                         help='glob of the one flop whose stored value is the synchronized main reset')
+    parser.add_argument('--macro-enable', default='ce_in',
+                        help='the chip enable pin of every memory macro, high on an access')
+    parser.add_argument('--min-memory-gates', type=int, default=1,
+                        help='fewest gates clocking a macro that the check must find (at least 1)')
     parser.add_argument('--module', default='gate_hide_check')
     parser.add_argument('--report-limit', type=int, default=8)
     parser.add_argument('--output', required=True)
@@ -591,7 +626,7 @@ def main():
     def trace(number):
         cell_type, instance, _ = module['instances'][number]
         start = single_net(number, classes[cell_type]['out'])
-        flops, cascaded, buffers = [], [], []
+        flops, cascaded, buffers, macros = [], [], [], []
         pending = [start]
         seen = set()
         while pending:
@@ -616,13 +651,15 @@ def main():
                     flops.append(load)
                 elif kind == 'gate' and pin == info['clock']:
                     cascaded.append(load)
+                elif kind == 'macro' and pin == info['clock']:
+                    macros.append(load)
                 else:
                     detail = f'{kind} {load_type}'
                     if kind == 'flop' and pin == info['clock']:
                         detail = f'falling-edge flop {load_type}'
                     stop(f'the gated clock of {instance} reaches pin {pin} of {load_name}, a {detail}, '
                          f'for which no check is defined')
-        return flops, cascaded, buffers
+        return flops, cascaded, buffers, macros
 
     sources = []
     for pattern in arguments.clock_source:
@@ -648,36 +685,76 @@ def main():
     reset_clock = single_net(reset_flops[0], reset_info['clock'])
     print(f'gate_hide: main reset from {reset_name}, clocked by {net_text(reset_clock)}')
 
+    # Every macro's chip enable pin, an input of its cell
+    macro_numbers = [number for number, (cell_type, _, _) in enumerate(module['instances'])
+                     if classes[cell_type]['class'] == 'macro']
+    for number in macro_numbers:
+        cell_type, instance, connections = module['instances'][number]
+        if arguments.macro_enable not in classes[cell_type]['inputs']:
+            stop(f'macro {instance} ({cell_type}) has no input pin {arguments.macro_enable}, '
+                 f'the chip enable named by --macro-enable')
+        if not connections.get(arguments.macro_enable):
+            stop(f'pin {arguments.macro_enable} of macro {instance} is not connected')
+    print(f'gate_hide: {len(macro_numbers)} memory macros, chip enable pin {arguments.macro_enable}')
+
     checked = []
+    memory_checked = []
     total_flops = 0
     skipped_flops = 0
     for number in gates:
-        flops, cascaded, buffers = trace(number)
+        flops, cascaded, buffers, macros = trace(number)
         instance = module['instances'][number][1]
         if number in sources:
+            if macros:
+                stop(f'the clock source {instance} clocks macro {module["instances"][macros[0]][1]}, '
+                     f'for which no check is defined')
             print(f'gate_hide: clock source {instance}: {len(flops)} flops, {len(cascaded)} gates, not checked')
             continue
-        if not flops and not cascaded:
-            stop(f'the gate {instance} clocks no flop')
+        if not flops and not cascaded and not macros:
+            stop(f'the gate {instance} clocks no flop and no macro')
         total_flops += len(flops)
         if number in self_loaded:
             skipped_flops += len(flops)
             print(f'gate_hide: gate {instance}: {len(flops)} flops loaded by the gate itself, not checked')
-            continue
         gate_clock = single_net(number, classes[module['instances'][number][0]]['clock'])
-        if gate_clock != reset_clock:
+        if gate_clock != reset_clock and (macros or number not in self_loaded):
             stop(f'the gate {instance} is clocked by {net_text(gate_clock)}, not by the reset clock '
                  f'{net_text(reset_clock)}, for which no check is defined')
-        print(f'gate_hide: gate {instance}: {len(flops)} flops checked, {len(buffers)} buffers, {len(cascaded)} gates')
+        # A gate that clocks a macro is a memory gate, checked against each macro's chip enable
+        if macros:
+            enable_net = single_net(number, classes[module['instances'][number][0]]['enable'])
+            for macro in macros:
+                macro_name = module['instances'][macro][1]
+                chip_enable = [key for reference in module['instances'][macro][2][arguments.macro_enable]
+                               for key in bit_keys(module, reference)]
+                print(f'gate_hide: memory gate {instance}: macro {macro_name} checked, {len(buffers)} buffers, '
+                      f'enable {net_text(enable_net)}, chip enable '
+                      f'{"on the same net" if chip_enable == [enable_net] else "on another net"}')
+            memory_checked.append((number, macros))
+        if number in self_loaded:
+            continue
+        if flops or not macros:
+            print(f'gate_hide: gate {instance}: {len(flops)} flops checked, {len(buffers)} buffers, '
+                  f'{len(cascaded)} gates')
         if flops:
             checked.append((number, flops))
 
     checked_flops = sum(len(flops) for _, flops in checked)
+    checked_macros = sum(len(macros) for _, macros in memory_checked)
     print(f'gate_hide: {len(gates) - len(sources)} gates with {total_flops} flops; '
           f'{len(checked)} gates and {checked_flops} flops checked, '
           f'{skipped_flops} flops loaded by their gate itself, not checked')
+    print(f'gate_hide: {len(memory_checked)} memory gates checked, clocking {checked_macros} '
+          f'of {len(macro_numbers)} macros')
     if not checked or checked_flops == 0:
         stop('no gated flop to check')
+    unclocked = [module['instances'][number][1] for number in macro_numbers
+                 if not any(number in macros for _, macros in memory_checked)]
+    for name in unclocked:
+        print(f'gate_hide: macro {name} is behind no clock gate')
+    minimum = max(1, arguments.min_memory_gates)
+    if len(memory_checked) < minimum:
+        stop(f'{len(memory_checked)} memory gates found, at least {minimum} needed')
 
     # Name pins by the nets on them
     # The checker reads nets of the netlist's top, so that no cell model's inside is named.
@@ -721,6 +798,10 @@ def main():
         '    longint unsigned undecided = 0;',
         '    longint unsigned checked_edges = 0;',
         '    longint unsigned early_edges = 0;',
+        '    longint unsigned memory_accesses = 0;',
+        '    longint unsigned memory_closed = 0;',
+        '    longint unsigned memory_failures = 0;',
+        '    longint unsigned memory_undecided = 0;',
         '    int unsigned reset_phase = 0;',
         '    int unsigned late_samples = 0;',
         '    bit sampled = 1\'b0;',
@@ -823,7 +904,59 @@ def main():
             '',
         ]
 
+    # One task a memory gate and macro: a closed gate must not meet a high chip enable
+    # The gate's latch takes enable and test while the clock is low, so the values just before
+    # the rising edge decide whether the edge reaches the macro, which takes its chip enable at it.
+    memory_pairs = [(number, macro) for number, macros in memory_checked for macro in macros]
+    for index, (number, macro) in enumerate(memory_pairs):
+        cell_type, instance, _ = module['instances'][number]
+        macro_name = module['instances'][macro][1]
+        gate = classes[cell_type]
+        enable = pin_text(number, gate['enable'])
+        test = pin_text(number, gate['test']) if gate['test'] else "1'b0"
+        chip_enable = pin_text(macro, arguments.macro_enable)
+        lines += [
+            f'    // {instance} clocks {macro_name}',
+            f'    longint unsigned memory_accesses_{index} = 0;',
+            f'    longint unsigned memory_closed_{index} = 0;',
+            f'    task automatic check_memory_{index};',
+            '        logic enable_value, test_value, chip_enable_value;',
+            f'        enable_value = {enable};',
+            f'        test_value = {test};',
+            f'        chip_enable_value = {chip_enable};',
+            "        if (chip_enable_value === 1'b1) begin",
+            '            memory_accesses++;',
+            f'            memory_accesses_{index}++;',
+            '        end',
+            '        if ($isunknown({enable_value, test_value})) begin',
+            '            memory_undecided++;',
+            f'            if (memory_undecided <= {limit})',
+            f'                $display("ERROR: gate_hide: memory gate {instance} of macro {macro_name} has enable %b, '
+            f'test %b, chip enable %b before the edge at %t",',
+            '                         enable_value, test_value, chip_enable_value, $realtime + 0.001);',
+            '            return;',
+            '        end',
+            '        if (enable_value || test_value) return;',
+            '        memory_closed++;',
+            f'        memory_closed_{index}++;',
+            "        if (chip_enable_value === 1'b1) begin",
+            '            memory_failures++;',
+            f'            if (memory_failures <= {limit})',
+            f'                $display("ERROR: gate_hide: closed memory gate {instance} hides an access of macro '
+            f'{macro_name}: enable %b, test %b, chip enable %b at the edge at %t",',
+            '                         enable_value, test_value, chip_enable_value, $realtime + 0.001);',
+            "        end else if (chip_enable_value !== 1'b0) begin",
+            '            memory_undecided++;',
+            f'            if (memory_undecided <= {limit})',
+            f'                $display("ERROR: gate_hide: closed memory gate {instance} leaves the access of macro '
+            f'{macro_name} undecided: chip enable %b at the edge at %t", chip_enable_value, $realtime + 0.001);',
+            '        end',
+            '    endtask',
+            '',
+        ]
+
     calls = [f'            check_{index}();' for index in range(len(checked))]
+    calls += [f'            check_memory_{index}();' for index in range(len(memory_pairs))]
     lines += [
         '    // Time the low phase of the clock',
         f'    always @(posedge {clock}) begin',
@@ -872,7 +1005,17 @@ def main():
         f'            $display("ERROR: gate_hide: the main reset ({reset_name}) was never high and then low");',
         f'        $display("gate_hide: {len(checked)} gates, {checked_flops} flops, %0d edges, %0d closed gate samples, '
         '%0d failures, %0d undecided", checked_edges, closed_samples, failures, undecided);',
-        '        if (failures == 0 && undecided == 0 && late_samples == 0 && closed_samples > 0 && reset_phase == 2)',
+    ] + [
+        f'        $display("gate_hide: memory gate {module["instances"][number][1]} macro '
+        f'{module["instances"][macro][1]}: %0d accesses, %0d closed samples", '
+        f'memory_accesses_{index}, memory_closed_{index});'
+        for index, (number, macro) in enumerate(memory_pairs)
+    ] + [
+        f'        $display("gate_hide: {len(memory_checked)} memory gates, {len(memory_pairs)} macros, '
+        '%0d edges, %0d accesses, %0d closed memory gate samples, %0d failures, %0d undecided", '
+        'checked_edges, memory_accesses, memory_closed, memory_failures, memory_undecided);',
+        '        if (failures == 0 && undecided == 0 && late_samples == 0 && closed_samples > 0 && reset_phase == 2'
+        ' && memory_failures == 0 && memory_undecided == 0 && memory_closed > 0)',
         '            $display("gate_hide: PASS");',
         '        else',
         '            $display("gate_hide: FAIL");',

@@ -7,3 +7,13 @@ name = "snohomish_brd_idle"
 workload = "test=idle_gaps"
 from_ns = "idle_start_ns"
 to_ns = "idle_end_ns"
+
+# Release 1.1 targets for an idle period at TT
+[[goal]]
+figure = "power_mw"
+max = 28
+
+[[goal]]
+figure = "macro_liberty_power_mw"
+value = "macro_power_mw - 24.0"
+max = 1.5

@@ -44,3 +44,18 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x256"
+
+[[extra_bench]]
+top = "snohomish_brd_tb"
+files = ["tb/snohomish_brd_tb.sv", "tb/gate_activity.sv"]
+plusargs = ["+test=idle_gaps"]
+
+# Release 1.1 targets on the workload at TT
+[[goal]]
+figure = "power_mw"
+max = 52
+
+[[goal]]
+figure = "macro_liberty_power_mw"
+value = "macro_power_mw - 24.0"
+max = 6
