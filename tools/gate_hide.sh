@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Clock gate hiding check on the synthesized netlist
+# A closed register gate must not hide a register whose next state differs from its stored one, and
+# a closed memory gate (one that clocks a macro) must not meet its macro's chip enable high.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -10,11 +12,13 @@ usage() {
     echo "  RUN            bench runs, default every +test= of design.json"
     echo "  --self-loaded  gate instances whose enable is their flops' load condition, not checked"
     echo "                 (default, or GATE_HIDE_SELF_LOADED: '*u_lane.u_segment_gate*' '*u_combiner.u_sum_gate*')"
+    echo "  GATE_HIDE_MEMORY_GATES  fewest memory gates, gates that clock a macro, to find (7)"
     echo "  GATE_HIDE_SIM  poppy (default) or verilator, both from a known start drawn from SEED"
     echo "  SEED           seed of the start state and of the run (7)"
-    echo "  SIM_TIMEOUT    seconds a run before it is stopped as failed (600)"
+    echo "  SIM_TIMEOUT    seconds a run before it is stopped as failed (1200)"
     echo "  BUILD_TIMEOUT  seconds for the simulator's build (900)"
     echo "  GATE_HIDE_DIR  output folder (build/gate_hide)"
+    echo "  GATE_HIDE_JOBS runs at a time after the first, two simulator threads each (4)"
     echo "  REPORT_LIMIT   failing flops named a gate and sample (8)"
     exit 2
 }
@@ -38,10 +42,13 @@ fail() {
 
 netlist=${1:-build/synth/snohomish_brd.v}
 [ $# -gt 0 ] && shift
-time_limit=${SIM_TIMEOUT:-600}
+# The saturation run took up to 592 s with the memory gates checked on a loaded machine
+time_limit=${SIM_TIMEOUT:-1200}
 build_limit=${BUILD_TIMEOUT:-900}
 seed=${SEED:-7}
 out=${GATE_HIDE_DIR:-build/gate_hide}
+memory_gates=${GATE_HIDE_MEMORY_GATES:-7}
+[[ "$memory_gates" =~ ^[0-9]+$ ]] && [ "$memory_gates" -ge 1 ] || fail "GATE_HIDE_MEMORY_GATES ($memory_gates) is not a count of 1 or more"
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 cells=$platform/verilog/stdcell
 lib_dir=$platform/lib/NLDM
@@ -110,9 +117,14 @@ for pattern in "${self_loaded[@]}"; do
     loaded+=(--self-loaded "$pattern")
 done
 checker=$out/gate_hide_check.sv
+rm -f "$checker" "$out/generate.log"
 python3 scripts/gate_hide.py "$netlist" "${liberty[@]}" --scope snohomish_brd_tb.dut \
     --clock-source '*u_div_gate.u_icg' "${loaded[@]}" --reset-flop '*u_main_reset_sync.stage_q[[]1]*' \
-    --report-limit "${REPORT_LIMIT:-8}" --output "$checker" || fail "no checker written"
+    --macro-enable ce_in --min-memory-gates "$memory_gates" \
+    --report-limit "${REPORT_LIMIT:-8}" --output "$checker" > "$out/generate.log" 2>&1
+status=$?
+cat "$out/generate.log"
+[ $status -eq 0 ] && [ -s "$checker" ] || fail "no checker written"
 
 # Copy the kit's RVT cell models for the LVT and SLVT cells
 # The platform has models for RVT only. The other flavours differ in timing, not in function.
@@ -192,6 +204,7 @@ for run in "${runs[@]}"; do
         seconds=0
     fi
     summary=$(grep -m 1 '^gate_hide: [0-9]* gates' "$log")
+    memory_summary=$(grep -m 1 '^gate_hide: [0-9]* memory gates' "$log")
     started=$(grep -m 1 '^gate_hide: checked from' "$log")
     reason=""
     if [ "$status" -eq 124 ]; then
@@ -202,19 +215,54 @@ for run in "${runs[@]}"; do
         reason="no bench pass"
     elif ! grep -q '^gate_hide: PASS$' "$log" || grep -q 'gate_hide: FAIL\|^ERROR\|%Error' "$log"; then
         reason="no checker pass"
+    elif [ -z "$summary" ] || [ -z "$memory_summary" ]; then
+        reason="no checker summary"
     fi
     if [ -z "$reason" ]; then
         passed=$((passed + 1))
         printf "gate_hide: %-14s PASS  %7.1f s  %s\n" "$run" "$seconds" "${summary#gate_hide: }"
+        echo "    ${memory_summary#gate_hide: }"
         echo "    ${started#gate_hide: }"
     else
         failed=$((failed + 1))
         printf "gate_hide: %-14s FAIL  %7.1f s  %s, %s\n" "$run" "$seconds" "$reason" "${summary#gate_hide: }"
+        [ -n "$memory_summary" ] && echo "    ${memory_summary#gate_hide: }"
         grep -m 6 '^ERROR\|%Error' "$log" | sed 's/^/    /'
         grep -m 1 'BENCH FAIL' "$log" | sed 's/^/    /'
     fi
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
+
+# Each memory gate must have seen its macro accessed in some run, else it was not checked
+pairs=$(grep -c '^gate_hide: memory gate .*: macro .* checked' "$out/generate.log")
+declared=$(grep '^gate_hide: memory gate .*: macro .* checked' "$out/generate.log" | awk '{print $4}' | sort -u | wc -l)
+logs=()
+for run in "${runs[@]}"; do
+    logs+=("$out/logs/$run.log")
+done
+accessed=$(cat "${logs[@]}" 2>/dev/null | awk '
+    /^gate_hide: memory gate .* macro .*: [0-9]+ accesses, [0-9]+ closed samples$/ {
+        key = $4 " " $6; sub(/:$/, "", key)
+        seen[key] = 1; count[key] += $7; closed[key] += $9
+    }
+    END {
+        n = 0
+        for (key in seen) {
+            split(key, part, " ")
+            printf "gate_hide: memory gate %s, macro %s: %d accesses, %d closed samples over the runs\n", part[1], part[2], count[key], closed[key] > "/dev/stderr"
+            if (count[key] > 0) n++
+        }
+        print n + 0
+    }' 2>"$out/memory_gates.txt")
+sort "$out/memory_gates.txt"
+echo "gate_hide: $declared memory gates checked, clocking $pairs macros, ${accessed:-no} macros accessed in some run"
+memory_reason=""
+if [ "$declared" -lt "$memory_gates" ]; then
+    memory_reason="$declared memory gates checked, $memory_gates needed"
+elif ! [[ "${accessed:-}" =~ ^[0-9]+$ ]] || [ "$accessed" -lt "$pairs" ]; then
+    memory_reason="${accessed:-no} of the $pairs macros behind memory gates were accessed in the runs"
+fi
 printf "gate_hide: %d runs passed, %d failed, %.1f s for the runs, seed %s, logs in %s\n" "$passed" "$failed" "$total" "$seed" "$out/logs"
 [ $failed -eq 0 ] || fail "$failed of ${#runs[@]} runs"
+[ -z "$memory_reason" ] || fail "$memory_reason"
 echo "gate_hide: PASS"
