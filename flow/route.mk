@@ -68,10 +68,13 @@ export GLOBAL_ROUTE_JUDGE = $(RESULTS_DIR)/5_1_grt_judge.txt
 # Timing is repaired once more on the extracted wires, with the constraints
 # read again. The register that port budgets count from moves with the
 # routed wires, which took up to 13 ps of hold from port paths after global
-# routing whatever the margin there; 5 ps is kept for sign-off's extraction.
+# routing whatever the margin there. Sign-off read hold at FF 2.9 ps worse
+# than this stage on the first layout with gated memories (6.2 against
+# 9.1 ps, from ingress word registers into bank 3), and a block keeps 10 ps
+# of hold at FF for flat timing at the top, so the hold margin is 15 ps.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/routed_repair.tcl
 export ROUTED_SETUP_SLACK_MARGIN = 10
-export ROUTED_HOLD_SLACK_MARGIN = 5
+export ROUTED_HOLD_SLACK_MARGIN = 15
 
 # Fill
 # Fillers of both flavors in use go in, since a gap takes its neighbours'
