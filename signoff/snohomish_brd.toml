@@ -59,3 +59,11 @@ max = 52
 figure = "macro_liberty_power_mw"
 value = "macro_power_mw - 24.0"
 max = 6
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
