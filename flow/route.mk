@@ -23,17 +23,21 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
   -max_skew 40 -max_slew 60 -no_gate_clones
 export CLOCK_MEND_BUFFER = BUFx4_ASAP7_75t_L
 
-# Memory clock pins
-# The memories' clock pins come off clk before the tree and join it after.
-# A memory may hang on a tree net up to 100 um away, straight or through one
-# of these buffers beside its pin. It lands at least 5 ps ahead of the first
-# register that writes it at both corners, with a slew of 60 ps at most, and
-# may delay the registers below its net by 8 ps at most. Of the ways that
-# pass, the least lead plus twice the delay so caused wins.
+# Memory clock gates
+# Each memory's gate comes off clk before the tree and joins it after. A gate
+# may hang on a tree net up to 100 um away, straight or through one of these
+# buffers beside it. Its memory lands at least 20 ps ahead of the first
+# register that writes it at both corners, with a slew of 60 ps at most at
+# the gate and the memory, and the join may delay the registers below its
+# net by 8 ps at most. Of the ways that pass, the least lead plus twice the
+# delay so caused wins. With a lead of 5 ps, sign-off read 6.2 ps of hold at
+# FF into bank 3, and a larger hold margin then put 490 hold buffers on the
+# memory inputs. The memory inputs keep 199 ps of setup slack at SS and the
+# gate enables 152 ps, so the memories are clocked earlier instead.
 export MEMORY_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
 export MEMORY_CLOCK_REACH_UM = 100
-export MEMORY_CLOCK_GUARD = 5
+export MEMORY_CLOCK_GUARD = 20
 export MEMORY_CLOCK_SLEW = 60
 export MEMORY_CLOCK_SHIFT = 8
 export MEMORY_CLOCK_SHIFT_WEIGHT = 2
@@ -68,13 +72,12 @@ export GLOBAL_ROUTE_JUDGE = $(RESULTS_DIR)/5_1_grt_judge.txt
 # Timing is repaired once more on the extracted wires, with the constraints
 # read again. The register that port budgets count from moves with the
 # routed wires, which took up to 13 ps of hold from port paths after global
-# routing whatever the margin there. Sign-off read hold at FF 2.9 ps worse
-# than this stage on the first layout with gated memories (6.2 against
-# 9.1 ps, from ingress word registers into bank 3), and a block keeps 10 ps
-# of hold at FF for flat timing at the top, so the hold margin is 15 ps.
+# routing whatever the margin there; 5 ps is kept for sign-off's extraction.
+# A margin of 15 ps put about 2,200 more hold buffers on scan inputs, whose
+# hold sign-off reads above 10 ps with 5.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/routed_repair.tcl
 export ROUTED_SETUP_SLACK_MARGIN = 10
-export ROUTED_HOLD_SLACK_MARGIN = 15
+export ROUTED_HOLD_SLACK_MARGIN = 5
 
 # Fill
 # Fillers of both flavors in use go in, since a gap takes its neighbours'
