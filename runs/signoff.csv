@@ -4,16 +4,17 @@ snohomish_brd,bench_idle_start_ns,4478.78
 snohomish_brd,bench_pilot_to_data_cycles,19
 snohomish_brd,bench_samples_per_cycle,2
 snohomish_brd,bench_segment_cycles,530
-snohomish_brd,cell_area_um2,9846.95
+snohomish_brd,cell_area_um2,9774.8
 snohomish_brd,core_area_um2,40011
 snohomish_brd,die_area_um2,41805.6
 snohomish_brd,excepted_endpoints,8
 snohomish_brd,exceptions,8
-snohomish_brd,hold_slack_ns,0.010658
+snohomish_brd,hold_slack_ns,0.011032
+snohomish_brd,macro_liberty_power_mw,4.02757
 snohomish_brd,max_delays_ns,0.445
 snohomish_brd,period_ns,0.889
-snohomish_brd,power_mw,67.6929
-snohomish_brd,setup_slack_ns,0.033688
-snohomish_brd,synth_cells,64952
-snohomish_brd,timed_endpoints,42374
-snohomish_brd,wire_length_um,475073
+snohomish_brd,power_mw,49.3663
+snohomish_brd,setup_slack_ns,0.030128
+snohomish_brd,synth_cells,64798
+snohomish_brd,timed_endpoints,42388
+snohomish_brd,wire_length_um,475524
