@@ -216,9 +216,8 @@ comes off ``clk`` before the tree is built and joins the register tree after it,
 at a net where the macro's clock pin, after the gate's own delay, is at least
 20 ps ahead of every register that writes the macro at SS and FF. The lead costs
 setup on the memory inputs, which have about 200 ps to spare at SS, and saves hold
-buffers on them. The joins are
-made after every other step that changes the clock nets, so the gate-to-macro
-netlist that they time is the one that is routed. The chip enable meets the
+buffers on them. The joins are made after every other step that changes the clock
+nets, so the gate-to-macro netlist that they time is the one that is routed. The chip enable meets the
 gate, whose clock arrives earlier than the macro's by the gate's delay, so it is
 timed against the gate's clock pin.
 
