@@ -167,9 +167,9 @@ signoff: synth final
 	  grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log; \
 	  test $$checks -eq 0 || status=1; exit $$status
 
-# Power of an idle period on the finished layout, held to its goals; the bench and placement give
-# the figures of the locked goals
-IDLE_CHECKS := bench,placement,power,goals
+# Power of an idle period on the finished layout, held to its goals; the bench, placement and
+# slack give the figures of the goals that it takes from the main configuration
+IDLE_CHECKS := bench,placement,slack,power,goals
 idle-power: final
 	signoff run signoff/idle_power.toml --only $(IDLE_CHECKS) -j 4 --out $(SIGNOFF_OUT)/idle
 

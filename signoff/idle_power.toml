@@ -14,6 +14,6 @@ figure = "power_mw"
 max = 28
 
 [[goal]]
-figure = "macro_liberty_power_mw"
+figure = "macro_liberty_idle_power_mw"
 value = "macro_power_mw - 24.0"
 max = 1.5
