@@ -9,12 +9,15 @@ reviewed in the same way. Findings 31 to 34 came from a second review of the
 plan after RTL freeze. Finding 28 had already answered a fifth case of that
 review. Findings G1 to G4 came from a review of the clock gating
 change after the first signed-off layout, with three minor findings (G5 to G7).
+Findings M1 and M2 came from a review of the memory clock gating of release 1.1,
+with two minor findings (M3 and M4).
 
 The last column names what covers the finding: a testbench run (``+test=NAME``),
 a project check, a check of the sign-off command, or a recorded run. Runs are
 recorded in ``runs/``. The gated layout's figures come from run r12, and r13 rebuilt
 the same layout. The release run r14 rebuilt it again, with the same synthesized
-netlist, DEF and scan chains, and passed every check that a row names for r13.
+netlist, DEF and scan chains, and passed every check that a row names for r13. Rows
+that name run r17 give the figures of release 1.1, whose memory clocks are gated.
 Where nothing covers a finding, the column says so and names what the fix rests on.
 
 .. list-table::
@@ -200,24 +203,27 @@ Where nothing covers a finding, the column says so and names what the fix rests 
      - serious
      - The tree is built at SS with M5 wires, at most one gate level, and
        ``clk_div2`` balanced to ``clk``.
-     - ``scripts/clock_report.tcl`` on the gated layout: at SS the insertion is at
-       most 269.7 ps on ``clk`` and 256.9 ps on ``clk_div2`` against 350 and 420 ps,
-       and every gate is one level below the port (run r12)
+     - ``scripts/clock_report.tcl`` on the release 1.1 layout: at SS the insertion is at
+       most 268.2 ps on ``clk`` and 251.0 ps on ``clk_div2`` against 350 and 420 ps,
+       and every gate is one level below the port (run r17)
    * - 24
      - SRAMs clocked late multiply the hold buffers and break the skew limit.
      - serious
      - SRAM clock pins join the register tree after it is built.
-     - ``scripts/clock_report.tcl`` on the gated layout at every corner: each memory is
-       clocked before the first register that writes it, and the skew is 45.4 ps at SS
-       against 80 ps. The layout has 1,685 hold buffers (run r12).
+     - ``scripts/clock_report.tcl`` on the release 1.1 layout at every corner: each memory
+       is clocked before the first register that writes it, and the skew with the memories
+       is 64.9 ps at SS against 80 ps. The layout has 1,266 hold buffers, 40 of them on
+       memory inputs (``make hold-buffers``, run r17).
    * - 25
      - The grid is open between M6 and M8, and the drop reaches 3.9%.
      - serious
      - M7 straps join M6 to M8, and M9 straps are at most 20 um apart.
-     - sign-off ``grid`` (no pin or shape cut off) and ``ir`` on the gated layout: 0.77%
-       on VDD and 0.70% on VSS at 67.7 mW, fed from the block's M9 straps (run r12).
-       The flow's own estimate at SS gives 3.55% on VDD, over the 3% limit, and the
-       difference is not explained (run r12). No check holds the strap pitch.
+     - sign-off ``grid`` (no pin or shape cut off) and ``ir`` on the release 1.1 layout:
+       0.53% (3.69 mV) on VDD at TT at 49.4 mW, fed from the block's M9 straps (run r17). The flow's
+       own estimate read 3.55% on release 1.0 because of the activity it propagated
+       through the arithmetic; bounded, it reads 0.61% at SS on release 1.1, and a hand
+       calculation of the worst rail supports both (run r16). No check holds the strap
+       pitch.
    * - 26
      - Synthesis with SLVT puts 23% of a multiplier on SLVT.
      - minor
@@ -373,3 +379,42 @@ Where nothing covers a finding, the column says so and names what the fix rests 
        corner (run r13). The worst enable is the egress drain gate's, +107.9 ps at SS
        (run r12). No check looks at where an enable comes from or which registers
        stay on the free clock.
+   * - M1
+     - The smallest gate (``ICGx1``) cannot drive a macro's 25 fF clock pin: about
+       145 ps of delay and a 300 ps edge at SS, over the macros' 227 ps limit and
+       the 60 ps slew aim, so the join rejects every tap or pushes the gate far up
+       the tree.
+     - serious
+     - Each memory gate is ``ICGx8DC_ASAP7_75t_L``, placed beside its macro's clock
+       pin, which gives about 48 ps of edge at SS from the kit's tables. The join
+       times the macro's pin through it.
+     - ``make clock-report`` (each memory's pin on its own gate, slew at SS, TT and FF
+       against 60 ps and the model's 227 ps) and sign-off ``clocks`` and
+       ``electrical`` (run r17: memory clock edges of 32.1 ps at SS, 21.3 at TT, 15.6 at FF, at most). A DEF copy with an ``ICGx1`` in bank 0's place failed
+       the clock report (230.4 ps of edge at SS).
+   * - M2
+     - The step that buffers every clock net below its source runs after the memory
+       join, buffers each memory gate's one-sink net, and moves the macro after its
+       writers or toward the skew limit.
+     - serious
+     - The buffer step runs before the joins and leaves a net that drives a macro
+       from its gate alone. The join is timed at SS and FF on the final
+       gate-to-macro netlist, and nothing later changes it.
+     - ``make clock-report`` on the routed layout at SS, TT and FF (no memory after a
+       writer, skew within 80 ps, each macro straight on its gate), and ``make
+       hold-buffers`` (run r17: skew 64.9 ps at SS with the memories, 40 hold buffers
+       on the memory inputs against 359 in release 1.0)
+   * - M3
+     - The closed-gate check stops at a gated clock that reaches a macro.
+     - minor
+     - It also fails when a memory gate is closed while its macro's chip enable is
+       high.
+     - ``make gate-hide`` on the synthesized netlist (run r17). A netlist whose codeword
+       memory gates left out the egress read failed it.
+   * - M4
+     - Reads whose data are discarded still open a memory gate.
+     - minor
+     - Left as designed, because they cost little power and keep each enable equal to
+       its chip enable. The Memory gates section of the specification lists them.
+     - No test. The gate activity check (``tb/gate_activity.sv``) shows that no
+       memory gate is open in an idle gap (run r17).

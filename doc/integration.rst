@@ -5,7 +5,7 @@ Snohomish-BRD is one hardened block that you place eight times on the gateway di
 instance on each channelizer output, with every instance's codeword stream going to the shared
 decoder pool. These notes give what the top level needs to place the eight instances, time and
 power them, and close the die around them. The block's behaviour at its ports is in the
-interface document. Figures come from the release run r14 unless a row says otherwise.
+interface document. Figures come from the release 1.1 run r17 unless a row says otherwise.
 
 Outline and pins
 ----------------
@@ -120,7 +120,7 @@ runs from it: ``clk_div2`` is made inside the block by a clock gate that opens o
 ``clk`` cycle, and there is no other clock. The block's tree has its root at the ``clk`` pin, so
 balance the top level's tree to the block's insertion delay below.
 
-.. list-table:: Insertion delay from the ``clk`` pin (routed and extracted, run r14)
+.. list-table:: Insertion delay from the ``clk`` pin (routed and extracted, run r17)
    :header-rows: 1
 
    * - Corner
@@ -128,25 +128,28 @@ balance the top level's tree to the block's insertion delay below.
      - ``clk`` registers, max
      - ``clk_div2`` registers, max
      - Memories
-     - Skew
+     - Skew with the memories
    * - SS
-     - 258.8 ps
-     - 269.7 ps
-     - 256.9 ps
-     - 224.3 to 238.6 ps
-     - 45.4 ps
+     - 256.5 ps
+     - 268.2 ps
+     - 251.0 ps
+     - 203.2 to 213.2 ps
+     - 64.9 ps
    * - TT
-     - 189.1 ps
-     - 198.6 ps
-     - 189.1 ps
-     - 162.6 to 177.0 ps
-     - 36.1 ps
+     - 187.2 ps
+     - 196.5 ps
+     - 182.2 ps
+     - 148.8 to 153.2 ps
+     - 47.7 ps
    * - FF
-     - 151.3 ps
-     - 160.3 ps
-     - 152.2 ps
-     - 128.2 to 142.8 ps
-     - 32.0 ps
+     - 149.7 ps
+     - 157.7 ps
+     - 145.5 ps
+     - 118.6 to 121.3 ps
+     - 39.2 ps
+
+The memories are clocked through their own gates at least 20 ps ahead of the registers that
+write them, so they arrive earliest, and most of the skew is between them and the registers.
 
 The block leaves the rest of each cycle at its ports to the top level. The budgets below are
 external delays, counted from the block's mean clock arrival, that the top level's logic and
@@ -184,65 +187,96 @@ these exceptions at every corner.
 Power
 -----
 
-The table gives the block's power on the workload bench run, at 1.125 GHz with both lanes
-busy and two samples taken every cycle, at each corner. Leakage is part of the total. The
-memories have a typical-only model, so their 46.2 mW is the same at every corner and is an
-estimate. Budget 595 mW for the eight instances at FF, the worst corner.
+The tables give the block's power at each corner, on the workload bench run (1.125 GHz, both
+lanes busy, two samples taken every cycle) and in an idle period (the first idle gap of the
+``idle_gaps`` run, clocks running and no traffic). Each total includes the requirements' fixed
+memory power for the drop analysis, 24 mW, which sign-off adds to the memories' own Liberty
+power, and the next column leaves it out. Leakage is part of the total. The memories have a
+typical-only model, so their Liberty power is the same at every corner and is an estimate. Each
+memory's clock is gated on its chip enable, so the memories take their clock power only when
+they are accessed. Budget 449 mW for the eight instances at FF, the worst corner.
 
-.. list-table:: Power on the workload (sign-off power check, run r14)
+.. list-table:: Power on the workload (sign-off power check, run r17)
    :header-rows: 1
 
    * - Corner
      - Total
-     - Memories
+     - Without the fixed 24 mW
+     - Memories, Liberty
      - Leakage
      - Eight instances
    * - SS (0.63 V, 100 C)
-     - 64.6 mW
-     - 46.2 mW
-     - 1.69 mW
-     - 517 mW
+     - 46.4 mW
+     - 22.4 mW
+     - 4.0 mW
+     - 1.70 mW
+     - 371 mW
    * - TT (0.70 V, 25 C)
-     - 67.7 mW
-     - 46.2 mW
+     - 49.4 mW
+     - 25.4 mW
+     - 4.0 mW
      - 0.99 mW
-     - 542 mW
+     - 395 mW
    * - FF (0.77 V, 0 C)
-     - 74.4 mW
-     - 46.2 mW
+     - 56.1 mW
+     - 32.1 mW
+     - 4.0 mW
      - 0.95 mW
-     - 595 mW
+     - 449 mW
 
-With the clocks running and no traffic, the block takes 47.6 mW at TT (the first idle period
-of the ``idle_gaps`` run), of which the memories take 46 mW, because their clocks are not gated.
+.. list-table:: Power of an idle period (sign-off power check, run r17)
+   :header-rows: 1
 
-The block's own static drop, with every M9 strap held at the ideal supply, is at most 0.81% of
-the supply (6.25 mV on ``VDD`` at FF). The drop on ``VSS`` is at most 0.74%.
+   * - Corner
+     - Total
+     - Without the fixed 24 mW
+     - Memories, Liberty
+   * - SS
+     - 27.1 mW
+     - 3.1 mW
+     - 0.9 mW
+   * - TT
+     - 26.4 mW
+     - 2.4 mW
+     - 0.9 mW
+   * - FF
+     - 26.8 mW
+     - 2.8 mW
+     - 0.9 mW
 
-.. list-table:: Static drop on the workload (sign-off drop check, run r14)
+In an idle period the memories take only their leakage, and the divider gate, which makes
+``clk_div2``, is the only gate that stays open.
+
+The block's own static drop, with every M9 strap held at the ideal supply, is at most 0.56% of
+the supply on ``VDD`` and 0.50% on ``VSS``.
+
+.. list-table:: Static drop on the workload (sign-off drop check, run r17)
    :header-rows: 1
 
    * - Corner
      - ``VDD``
      - ``VSS``
    * - SS
-     - 0.79% (4.95 mV)
-     - 0.71% (4.46 mV)
+     - 0.53% (3.36 mV)
+     - 0.48% (3.01 mV)
    * - TT
-     - 0.77% (5.42 mV)
-     - 0.70% (4.91 mV)
+     - 0.53% (3.69 mV)
+     - 0.47% (3.31 mV)
    * - FF
-     - 0.81% (6.25 mV)
-     - 0.74% (5.68 mV)
+     - 0.56% (4.30 mV)
+     - 0.50% (3.86 mV)
 
 The requirements allow a static drop of 3% on each rail, shared out between the levels
-because their drops add. The top level's grid and bumps therefore have 2.19% of the supply
-left on ``VDD`` and 2.26% on ``VSS`` at the worst corner, measured at the block's straps.
+because their drops add. The top level's grid and bumps therefore have 2.44% of the supply
+left on ``VDD`` and 2.50% on ``VSS`` at the worst corner, measured at the block's straps.
 
-The layout flow's own estimate of the block's drop, with the workload's activity at SS, reads
-3.55% on ``VDD`` and 3.13% on ``VSS`` (run r12). The two analyses model the grid differently,
-and their difference of 5 to 6 times was not explained, so treat the block's share as
-uncertain and keep margin at the top level.
+The layout flow's own estimate of the block's drop reads 0.61% on ``VDD`` and 0.59% on ``VSS`` at
+SS, and 0.66% and 0.65% at FF (run r16, on this layout). Its earlier 3.55% on release 1.0 came
+from the activity that the estimate propagated through the arithmetic, which reached tens of
+transitions a cycle in the multipliers, not from its grid. The estimate now holds each logic net
+to one transition a cycle and adds the memories' fixed power, so it is an upper bound, with about
+twice sign-off's logic power. A hand calculation of the worst rail and its via stack up to the M5
+strap gives about 0.47% at SS (run r16). Budget the block at sign-off's figures above.
 
 Resets
 ------

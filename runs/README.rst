@@ -161,3 +161,35 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - 0 after detailed routing
      - 9,847
      - ``r14_release.rst``
+   * - r15
+     - ``df99308`` to ``582f6c3``
+     - GDS, four layouts with gated memories; sign-off slack, clocks, power and drop
+     - +30.1 (extracted, r15d)
+     - 0
+     - +6.2 (r15a) to +11.0 (r15d) at FF
+     - none
+     - 0 after detailed routing
+     - \-
+     - ``r15_memory_gates.rst``
+   * - r16
+     - ``4919c4a``
+     - the flow's supply drop estimate on the release 1.0 and 1.1 layouts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r16_supply_drop.rst``
+   * - r17
+     - ``4ee8212``
+     - ``make release`` from a clean checkout (release 1.1): GDS, whole sign-off with the
+       release bars, project checks, views at a top level, power at SS, TT and FF on the
+       workload and idle
+     - +30.1 (extracted)
+     - 0
+     - +11.0 at FF
+     - none
+     - 0 after detailed routing
+     - 9,775
+     - ``r17_release.rst``
