@@ -185,7 +185,7 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - ``4ee8212``
      - ``make release`` from a clean checkout (release 1.1): GDS, whole sign-off with the
        release bars, project checks, views at a top level, power at SS, TT and FF on the
-       workload and idle
+       workload and idle; the idle run's goals failed on its configuration (``352c229``)
      - +30.1 (extracted)
      - 0
      - +11.0 at FF

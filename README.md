@@ -4,50 +4,118 @@ Snohomish-BRD is the burst reassembly demodulator of the MF-TDMA gateway. It tak
 samples from one channelizer output at two samples a cycle, demodulates each 512-sample segment
 in one of two lanes (derotator, Farrow interpolator, pilot phase estimate, max-log QPSK/8PSK
 demapper), adds the 6-bit LLRs into codewords and streams them to the shared decoder pool. It is
-one flat ASAP7 block at 1.125 GHz with seven SRAM macros, hardened once and instantiated eight
-times on the gateway die.
+one flat ASAP7 block at 1.125 GHz with seven SRAM macros, each clocked through its own gate,
+hardened once and instantiated eight times on the gateway die.
 
 ![Release layout](doc/images/routed.png)
 
-The picture is the release layout of run r14 (OpenROAD's `save_image` of the final DEF, reduced).
-The macros form one row: four sample banks in facing pairs at the west, the state table in the
-middle and the two codeword memories at the east. Lane 0 lies north of the row and lane 1 south
-of it.
+The picture is the release 1.1 layout of run r17 (OpenROAD's `save_image` of the final DEF,
+reduced). The macros form one row: four sample banks in facing pairs at the west, the state table
+in the middle and the two codeword memories at the east. Lane 0 lies north of the row and lane 1
+south of it.
 
 ## Targets
 
-Every figure below comes from the release run r14, `make release` from a clean checkout of
-`b8467d0`, unless its row names another run. Power, drop and paths through the memories rest on
-the memories' typical-only models, so those figures are estimates.
+Every figure below comes from the release 1.1 run r17, `make release` from a clean checkout of
+`4ee8212`, unless its row names another run. Power, drop and paths through the memories rest on
+the memories' typical-only models, so those figures are estimates. Each power figure is given
+with the requirements' fixed memory power for the drop analysis (24 mW) and without it.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off | +33.7 ps WNS, routed and extracted | r14 `b8467d0` |
-| Hold at SS and FF | slack >= 0 | +10.7 ps at FF, every mode and corner | r14 `b8467d0` |
-| Samples a cycle, sustained | >= 2.0 | 2.0 | r14 `b8467d0` |
-| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r14 `b8467d0` |
-| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r14 `b8467d0` |
-| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes | 70,112 standard cells after routing | r12 `0070f56`, same DEF in r14 |
-| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r14 `b8467d0` |
-| Starting utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.598:1 (outline as frozen) | r14 `b8467d0` |
-| SLVT share | <= 28% of cells | 1.98% | r14 `b8467d0` |
-| Clock gating | throughout | 96.6% of 9,896 registers behind 35 gates, one level | r14 `b8467d0` |
-| Power on the workload at TT | | 67.7 mW (64.6 at SS, 74.4 at FF), 47.6 mW idle | r14 `b8467d0` |
-| Scan chains | 32, <= 500 flops each | 32, 183 to 314 flops, each shifts in the final netlist | r14 `b8467d0` |
-| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r14 `b8467d0` |
-| Coverage of lines and branches | >= 90% | 100% of lines, 99.7% of branches, no exclusion | r14 `b8467d0` |
-| Mutants, all and control | >= 85% and >= 70% | 93.3% and 95% | r14 `b8467d0` |
-| Clock insertion, skew | 350 / 420 ps, 80 ps | 269.7 / 256.9 ps maximum, skew 45.4 ps at SS | r14 `b8467d0` |
-| Static IR drop | <= 3% a rail | 0.81% VDD, 0.74% VSS at FF; 0.77% and 0.70% at TT | r14 `b8467d0` |
-| Hand-off views at a top level | setup and hold met | every corner, hold +42.7 ps at FF | r14 `b8467d0` |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off; release 1.1: >= +25 ps | +30.1 ps WNS, routed and extracted | r17 `4ee8212` |
+| Hold at SS and FF | slack >= 0; release 1.1: >= +10 ps at FF | +11.0 ps at FF, every mode and corner | r17 `4ee8212` |
+| Hold buffers on the memory inputs | release 1.1: at most release 1.0's 359 and 10% | 40 (1,266 in all) | r17 `4ee8212` |
+| Samples a cycle, sustained | >= 2.0 | 2.0 | r17 `4ee8212` |
+| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r17 `4ee8212` |
+| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r17 `4ee8212` |
+| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes | 69,656 standard cells after routing | r17 `4ee8212` |
+| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r17 `4ee8212` |
+| Starting utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.598:1 (outline as frozen) | r17 `4ee8212` |
+| SLVT share | <= 28% of cells | 2.66% | r17 `4ee8212` |
+| Clock gating | throughout | 96.61% of 9,896 registers behind 35 register gates, one level; each of the 7 memories behind its own gate | r17 `4ee8212` |
+| Power on the workload at TT | release 1.1: <= 52 mW | 49.4 mW (25.4 without the fixed 24 mW) | r17 `4ee8212` |
+| Power of an idle period at TT | release 1.1: <= 28 mW | 26.4 mW (2.4 without it) | r17 `4ee8212` |
+| Memories' Liberty power at TT | release 1.1: <= 6 mW on the workload, <= 1.5 mW idle | 4.0 mW and 0.9 mW | r17 `4ee8212` |
+| Scan chains | 32, <= 500 flops each | 32, 183 to 314 flops, each shifts in the final netlist | r17 `4ee8212` |
+| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r17 `4ee8212` |
+| Coverage of lines and branches | >= 90% | 100% of lines, 99.7% of branches, no exclusion | r17 `4ee8212` |
+| Mutants, all and control | >= 85% and >= 70% | 93.3% and 95% by the released bench alone, which binds at a release; 96.7% and 95% with the gate activity check (r15d) | r17 `4ee8212` |
+| Clock insertion, skew | 350 / 420 ps, 80 ps with the memories | 268.2 / 251.0 ps maximum, skew 64.9 ps at SS with the memories | r17 `4ee8212` |
+| Memory clock edge | 227 ps (the memories' limit), 60 ps aim | 32.1 ps at SS, 21.3 at TT, 15.6 at FF, at most | r17 `4ee8212` |
+| Static IR drop | <= 3% a rail | 0.56% VDD, 0.50% VSS at most (FF); 0.53% and 0.47% at TT | r17 `4ee8212` |
+| Hand-off views at a top level | setup and hold met | every corner, hold +52.2 ps at FF | r17 `4ee8212` |
 
 The IR drop is the block's own, fed from all its M9 straps, which are its supply pins. The top
 level's drop comes on top of it and has the rest of the 3% budget.
 
+## Release 1.1
+
+Release 1.1 is commit `4ee8212` with the idle run's configuration of `352c229`. `make release`
+ran in a fresh clone of `4ee8212` with an empty build folder in 115 minutes (run r17,
+[record](runs/r17_release.rst)). The sign-off gave `SIGNOFF PASS` in both modes with the release
+bars (29 checks passed, five not applicable with the command's reasons), every project check
+passed, and the power runs at SS and FF passed, but the release target ended with FAIL. Its idle
+run could not judge two goals that it takes from the main configuration (setup and hold, which
+it did not measure) and a memory power formula named like the main run's. `352c229` changes that
+configuration alone, and the idle run with its goals then passed on the same build (goals 10 of 10: 26.40 mW against 28, the memories' 0.90 mW against 1.5). `make
+release` has not yet run at `352c229`. To rebuild release 1.1, check out `352c229` and run `make
+release` in a clean checkout. Release 1.1 gates the memories' clocks, for power.
+
+Changed:
+
+- Each memory wrapper drives its macro's clock pin through its own gate (`ICGx8DC_ASAP7_75t_L`)
+  whose enable is the macro's chip enable. The gate stands beside the macro's clock pin, comes
+  off `clk` before the tree and joins it after, at least 20 ps ahead of the macro's first writer
+  at SS and FF, after every step that changes the clock nets.
+- The closed-gate check (`make gate-hide`) covers the memory gates, a new gate activity check
+  (`tb/gate_activity.sv`, `make gate-activity`) holds every gate but the divider's closed in the
+  idle gaps, and the clock report holds each macro's clock to its own gate and its slew limits.
+- The flow's supply drop estimate bounds the logic's activity and adds the memories' fixed power.
+  It now reads 0.61% at SS, and its old 3.55% is explained (run r16).
+- The power of an idle period is measured at SS, TT and FF, and the release's power and margin
+  targets are goals of the runs that measure them.
+
+Closed at the release:
+
+- Every release 1.0 item that is listed closed below still holds, with the release bars, on the
+  rebuilt layout.
+- The memories' clocks are gated: they take 4.0 mW on the workload and 0.9 mW idle at TT,
+  against 22.2 and 22.1 mW in release 1.0.
+- Design review findings M1 to M4 (the gate's drive, the join's order, the closed-gate check
+  and discarded reads), each with what covers it in the [design review](doc/design_review.rst).
+- Mutant 8 of release 1.0 (the status counter gate's enable stuck at 1) is caught by the gate
+  activity check, which runs with the mutants, as are two more gate enables stuck at 1 (23, the
+  combiner's sum gate, and 104, the state table's read gate) that the released bench alone
+  misses. Sign-off counts the released bench alone at a release, where 8 survives again
+  (28 of 30 and 19 of 20, as in release 1.0).
+- The flow's drop estimate and sign-off's drop agree within 0.08 points at SS, and a hand calculation of
+  the worst rail supports both (run r16).
+
+Open or weak, with the reason:
+
+- Every item that release 1.0 lists below stays open, except the ungated memory clocks, mutant 8
+  and the unexplained drop estimate, which release 1.1 closes.
+- Two mutants survive the gate activity check too, neither with a test that can show it: 28 (a staging-mask reset bit,
+  numbered 27 in release 1.0, which is written before it is read) and 92 (the pending-word load
+  stuck at 1, whose word is not read while invalid).
+- The gate activity check runs only in the `idle_gaps` run. Its 256-cycle settle time holds for
+  traffic like that run's: a gap whose last work is a segment of a codeword that stays open can
+  keep gates open for up to one segment latency, which the ports do not show. It runs with
+  sign-off's coverage and mutants, but not at a release, so `make release` runs it as a project
+  check.
+- Hold is +11.0 ps at FF. Flat timing at a top level can read a block's hold 4 to 6 ps worse.
+- The clock skew with the memories counted is 64.9 ps at SS, against 80 ps, because the
+  memories are clocked at least 20 ps ahead of their writers.
+- Reads whose data are discarded still open a memory gate (design review finding M4).
+- The flow's drop estimate bounds each logic net to one transition a cycle, so it is an upper
+  bound with about twice sign-off's logic power, and it is not a check.
+
 ## Release 1.0
 
 Release 1.0 is commit `b8467d0`. `make release` ran in a fresh clone of it with an empty build
-folder in 113 minutes (run r14, [record](runs/r14_release.rst)). It rebuilt the block from the
+folder in 113 minutes (run r14, [record](runs/r14_release.rst)). To rebuild it, check out
+`b8467d0` and run `make release` in a clean checkout. It rebuilt the block from the
 RTL to GDS, gave `SIGNOFF PASS` in both modes with the release bars (29 checks passed, five not
 applicable with the command's reasons), passed every project check, wrote the hand-off views and
 timed them at a top level at every corner, and gave the power at SS, FF and of an idle period.
@@ -132,8 +200,9 @@ The release command is:
 It must run in a clean checkout. It runs `make signoff` with the sign-off's release bars
 (`signoff run --release`, where nothing may be open), so it rebuilds the layout to GDS, signs it
 off in both modes and runs the project's checks beside it, which write and time the hand-off
-views. It then gives the sign-off power and drop at SS and FF (`make corner-power`) and the power
-of an idle period, and writes the commit, the run time and every summary line to
+views. It then gives the sign-off power and drop on the workload at SS and FF and the power of
+an idle period at SS, TT and FF (`make corner-power`, `make idle-power`, the latter held to the
+release's idle goals), and writes the commit, the run time and every summary line to
 `build/signoff/release.txt`. It takes about two hours on four threads.
 
 Other targets: `make bench` runs the twelve bench runs in the two-state simulator, `make synth`,
@@ -144,7 +213,9 @@ LEF, a timing model at each corner, netlist, SPEF, SDC and the scan chain table)
 times them at a top level, and `make pin-table` writes the abstract's pin table
 (`doc/pins.rst`) from them. `make clock-gating` counts the registers behind clock gates, `make
 gate-hide` runs the bench on the synthesized netlist with a check that no closed gate hides a
-register that should load, `make idle-power` gives the sign-off power of an idle period, and
+register that should load or a memory gate closed at an access, `make gate-activity` checks
+that every gate but the divider's closes in the idle gaps, `make hold-buffers` counts the hold
+buffers on the memory inputs, `make idle-power` gives the sign-off power of an idle period, and
 `make ir-activity` then `make ir-estimate` give the flow's own supply drop estimate with the
 workload's activity. `make model` model-checks the codeword-slot ordering; it needs rumur (Debian
 package `rumur`) and is not part of CI. Stages are redone only when the content of their inputs
@@ -155,7 +226,7 @@ changes. Build results go to `build/`.
 | Folder | Content |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` lists them in order |
-| `tb/` | the top-level testbench, and simulation models of the memories and the clock gate |
+| `tb/` | the top-level testbench, the gate activity check bound into it, and simulation models of the memories and the clock gates |
 | `model/` | the bit-exact reference model and its self-check, and the Murphi models of the slot ordering |
 | `tests/` | the case generator and the cases it writes |
 | `constraints/` | `func.sdc`, `shift.sdc`, and `views.sdc` for the timing models |
