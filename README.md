@@ -98,7 +98,8 @@ Open or weak, with the reason:
   and the unexplained drop estimate, which release 1.1 closes.
 - Two mutants survive the gate activity check too, neither with a test that can show it: 28 (a staging-mask reset bit,
   numbered 27 in release 1.0, which is written before it is read) and 92 (the pending-word load
-  stuck at 1, whose word is not read while invalid).
+  stuck at 1, whose word is not read while invalid). Each has a row in `tb/pending`, and so has 8,
+  which the released bench alone, counted at a release, misses.
 - The gate activity check runs only in the `idle_gaps` run. Its 256-cycle settle time holds for
   traffic like that run's: a gap whose last work is a segment of a codeword that stays open can
   keep gates open for up to one segment latency, which the ports do not show. It runs with
