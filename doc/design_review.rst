@@ -17,7 +17,8 @@ a project check, a check of the sign-off command, or a recorded run. Runs are
 recorded in ``runs/``. The gated layout's figures come from run r12, and r13 rebuilt
 the same layout. The release run r14 rebuilt it again, with the same synthesized
 netlist, DEF and scan chains, and passed every check that a row names for r13. Rows
-that name run r17 give the figures of release 1.1, whose memory clocks are gated.
+that name run r17 give the figures of release 1.1, whose memory clocks are gated. The release
+run r18 rebuilt the same netlist and DEF at the release commit and gave the same figures.
 Where nothing covers a finding, the column says so and names what the fix rests on.
 
 .. list-table::

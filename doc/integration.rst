@@ -5,7 +5,8 @@ Snohomish-BRD is one hardened block that you place eight times on the gateway di
 instance on each channelizer output, with every instance's codeword stream going to the shared
 decoder pool. These notes give what the top level needs to place the eight instances, time and
 power them, and close the die around them. The block's behaviour at its ports is in the
-interface document. Figures come from the release 1.1 run r17 unless a row says otherwise.
+interface document. Figures come from run r17 unless a row says otherwise. The release 1.1 run r18 rebuilt the
+same netlist and DEF at the release commit, ``8e411b6``, and gave the same figures.
 
 Outline and pins
 ----------------

@@ -193,3 +193,14 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - 0 after detailed routing
      - 9,775
      - ``r17_release.rst``
+   * - r18
+     - ``8e411b6``
+     - ``make release`` from a clean checkout (release 1.1): as r17, with the idle run's goals
+       met; the same netlist and DEF as r17, and the release target passed
+     - +30.1 (extracted)
+     - 0
+     - +11.0 at FF
+     - none
+     - 0 after detailed routing
+     - 9,775
+     - ``r18_release.rst``

@@ -9,58 +9,59 @@ hardened once and instantiated eight times on the gateway die.
 
 ![Release layout](doc/images/routed.png)
 
-The picture is the release 1.1 layout of run r17 (OpenROAD's `save_image` of the final DEF,
-reduced). The macros form one row: four sample banks in facing pairs at the west, the state table
+The picture is the release 1.1 layout (OpenROAD's `save_image` of the final DEF of run r17,
+which the release run r18 rebuilt byte for byte, reduced). The macros form one row: four sample banks in facing pairs at the west, the state table
 in the middle and the two codeword memories at the east. Lane 0 lies north of the row and lane 1
 south of it.
 
 ## Targets
 
-Every figure below comes from the release 1.1 run r17, `make release` from a clean checkout of
-`4ee8212`, unless its row names another run. Power, drop and paths through the memories rest on
+Every figure below comes from the release 1.1 run r18, `make release` from a clean checkout of
+`8e411b6`, unless its row names another run. Run r17 at `4ee8212` built the same netlist and DEF
+and gave the same figures. Power, drop and paths through the memories rest on
 the memories' typical-only models, so those figures are estimates. Each power figure is given
 with the requirements' fixed memory power for the drop analysis (24 mW) and without it.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off; release 1.1: >= +25 ps | +30.1 ps WNS, routed and extracted | r17 `4ee8212` |
-| Hold at SS and FF | slack >= 0; release 1.1: >= +10 ps at FF | +11.0 ps at FF, every mode and corner | r17 `4ee8212` |
-| Hold buffers on the memory inputs | release 1.1: at most release 1.0's 359 and 10% | 40 (1,266 in all) | r17 `4ee8212` |
-| Samples a cycle, sustained | >= 2.0 | 2.0 | r17 `4ee8212` |
-| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r17 `4ee8212` |
-| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r17 `4ee8212` |
-| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes | 69,656 standard cells after routing | r17 `4ee8212` |
-| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r17 `4ee8212` |
-| Starting utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.598:1 (outline as frozen) | r17 `4ee8212` |
-| SLVT share | <= 28% of cells | 2.66% | r17 `4ee8212` |
-| Clock gating | throughout | 96.61% of 9,896 registers behind 35 register gates, one level; each of the 7 memories behind its own gate | r17 `4ee8212` |
-| Power on the workload at TT | release 1.1: <= 52 mW | 49.4 mW (25.4 without the fixed 24 mW) | r17 `4ee8212` |
-| Power of an idle period at TT | release 1.1: <= 28 mW | 26.4 mW (2.4 without it) | r17 `4ee8212` |
-| Memories' Liberty power at TT | release 1.1: <= 6 mW on the workload, <= 1.5 mW idle | 4.0 mW and 0.9 mW | r17 `4ee8212` |
-| Scan chains | 32, <= 500 flops each | 32, 183 to 314 flops, each shifts in the final netlist | r17 `4ee8212` |
-| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r17 `4ee8212` |
-| Coverage of lines and branches | >= 90% | 100% of lines, 99.7% of branches, no exclusion | r17 `4ee8212` |
-| Mutants, all and control | >= 85% and >= 70% | 93.3% and 95% by the released bench alone, which binds at a release; 96.7% and 95% with the gate activity check (r15d) | r17 `4ee8212` |
-| Clock insertion, skew | 350 / 420 ps, 80 ps with the memories | 268.2 / 251.0 ps maximum, skew 64.9 ps at SS with the memories | r17 `4ee8212` |
-| Memory clock edge | 227 ps (the memories' limit), 60 ps aim | 32.1 ps at SS, 21.3 at TT, 15.6 at FF, at most | r17 `4ee8212` |
-| Static IR drop | <= 3% a rail | 0.56% VDD, 0.50% VSS at most (FF); 0.53% and 0.47% at TT | r17 `4ee8212` |
-| Hand-off views at a top level | setup and hold met | every corner, hold +52.2 ps at FF | r17 `4ee8212` |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off; release 1.1: >= +25 ps | +30.1 ps WNS, routed and extracted | r18 `8e411b6` |
+| Hold at SS and FF | slack >= 0; release 1.1: >= +10 ps at FF | +11.0 ps at FF, every mode and corner | r18 `8e411b6` |
+| Hold buffers on the memory inputs | release 1.1: at most release 1.0's 359 and 10% | 40 (1,266 in all) | r18 `8e411b6` |
+| Samples a cycle, sustained | >= 2.0 | 2.0 | r18 `8e411b6` |
+| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r18 `8e411b6` |
+| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r18 `8e411b6` |
+| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes | 69,656 standard cells after routing | r18 `8e411b6` |
+| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r18 `8e411b6` |
+| Starting utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.598:1 (outline as frozen) | r18 `8e411b6` |
+| SLVT share | <= 28% of cells | 2.66% | r18 `8e411b6` |
+| Clock gating | throughout | 96.61% of 9,896 registers behind 35 register gates, one level; each of the 7 memories behind its own gate | r18 `8e411b6` |
+| Power on the workload at TT | release 1.1: <= 52 mW | 49.4 mW (25.4 without the fixed 24 mW) | r18 `8e411b6` |
+| Power of an idle period at TT | release 1.1: <= 28 mW | 26.4 mW (2.4 without it) | r18 `8e411b6` |
+| Memories' Liberty power at TT | release 1.1: <= 6 mW on the workload, <= 1.5 mW idle | 4.0 mW and 0.9 mW | r18 `8e411b6` |
+| Scan chains | 32, <= 500 flops each | 32, 183 to 314 flops, each shifts in the final netlist | r18 `8e411b6` |
+| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r18 `8e411b6` |
+| Coverage of lines and branches | >= 90% | 100% of lines, 99.7% of branches, no exclusion | r18 `8e411b6` |
+| Mutants, all and control | >= 85% and >= 70% | 93.3% and 95% by the released bench alone, which binds at a release; 96.7% and 95% with the gate activity check (r15d) | r18 `8e411b6` |
+| Clock insertion, skew | 350 / 420 ps, 80 ps with the memories | 268.2 / 251.0 ps maximum, skew 64.9 ps at SS with the memories | r18 `8e411b6` |
+| Memory clock edge | 227 ps (the memories' limit), 60 ps aim | 32.1 ps at SS, 21.3 at TT, 15.6 at FF, at most | r18 `8e411b6` |
+| Static IR drop | <= 3% a rail | 0.56% VDD, 0.50% VSS at most (FF); 0.53% and 0.47% at TT | r18 `8e411b6` |
+| Hand-off views at a top level | setup and hold met | every corner, hold +52.2 ps at FF | r18 `8e411b6` |
 
 The IR drop is the block's own, fed from all its M9 straps, which are its supply pins. The top
 level's drop comes on top of it and has the rest of the 3% budget.
 
 ## Release 1.1
 
-Release 1.1 is commit `4ee8212` with the idle run's configuration of `352c229`. `make release`
-ran in a fresh clone of `4ee8212` with an empty build folder in 115 minutes (run r17,
-[record](runs/r17_release.rst)). The sign-off gave `SIGNOFF PASS` in both modes with the release
-bars (29 checks passed, five not applicable with the command's reasons), every project check
-passed, and the power runs at SS and FF passed, but the release target ended with FAIL. Its idle
-run could not judge two goals that it takes from the main configuration (setup and hold, which
-it did not measure) and a memory power formula named like the main run's. `352c229` changes that
-configuration alone, and the idle run with its goals then passed on the same build (goals 10 of 10: 26.40 mW against 28, the memories' 0.90 mW against 1.5). `make
-release` has not yet run at `352c229`. To rebuild release 1.1, check out `352c229` and run `make
-release` in a clean checkout. Release 1.1 gates the memories' clocks, for power.
+Release 1.1 is commit `8e411b6`. `make release` ran in a fresh clone of it with an empty build
+folder in 118 minutes and passed (run r18, [record](runs/r18_release.rst)). To rebuild it, check
+out `8e411b6` and run `make release` in a clean checkout. It gave `SIGNOFF PASS` in both modes
+with the release bars (29 checks passed, five not applicable with the command's reasons), passed
+every project check (twelve), gave the power and drop on the workload at SS and FF and the power
+of an idle period at SS, TT and FF, and met the release's goals in the runs that measure them.
+An earlier release run, r17 at `4ee8212` ([record](runs/r17_release.rst)), built the same
+netlist and DEF and passed everything but the idle run's goals, whose configuration could not
+judge two goals that it takes from the main configuration; `352c229` fixed that configuration.
+Release 1.1 gates the memories' clocks, for power.
 
 Changed:
 
@@ -227,7 +228,7 @@ changes. Build results go to `build/`.
 | Folder | Content |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` lists them in order |
-| `tb/` | the top-level testbench, the gate activity check bound into it, and simulation models of the memories and the clock gates |
+| `tb/` | the top-level testbench, the gate activity check bound into it, simulation models of the memories and the clock gates, and `tb/pending`, the open items that the project lists |
 | `model/` | the bit-exact reference model and its self-check, and the Murphi models of the slot ordering |
 | `tests/` | the case generator and the cases it writes |
 | `constraints/` | `func.sdc`, `shift.sdc`, and `views.sdc` for the timing models |
