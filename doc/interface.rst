@@ -401,12 +401,19 @@ A write to a command register acts only if ``wstrb[0]`` is set.
      - RO
      - 0
      - Codewords drained, 32 bits, wrapping
+   * - 0x028
+     - ``COUNT_CLIPPED``
+     - RO
+     - 0
+     - From release 1.2: segments in which one or more LLR additions clipped,
+       16 bits, saturating (before release 1.2 the address reads zero)
    * - 0x02C
      - ``COUNTER_CLEAR``
      - WO
      -
      - Writing 1 to bit ``i`` clears the register at 0x010 + 4i (bits 0 to 5),
-       ``SEGMENT_CYCLES_MAX`` (bit 6) and ``PILOT_CYCLES_MAX`` (bit 7)
+       ``SEGMENT_CYCLES_MAX`` (bit 6), ``PILOT_CYCLES_MAX`` (bit 7) and, from
+       release 1.2, ``COUNT_CLIPPED`` (bit 8)
    * - 0x030
      - ``SEGMENT_CYCLES_MAX``
      - RO
@@ -440,8 +447,22 @@ A write to a command register acts only if ``wstrb[0]`` is set.
      - 1 reads entry ``TABLE_INDEX`` into the data registers, 2 writes the data
        registers into it. Other values do nothing.
 
-The counters belong to the main domain. ``rst_n`` clears them, and a main-domain
-event is counted exactly once. A write to ``COUNTER_CLEAR`` or ``TABLE_COMMAND``
+The counters belong to the main domain. ``rst_n`` clears them, ``s_axil_aresetn``
+alone leaves them, and a main-domain event is counted exactly once.
+
+``COUNT_CLIPPED`` counts a segment once if one or more of its LLR additions
+clipped: the combiner added a field of the segment into its position and the exact
+sum lay outside -31 to +31, so that the stored value is -31 or +31. Its last word
+counts like any other, and a position of an empty slot reads as zero and clips
+only if its own addition does. The demapper gives LLRs from -31 to +31, so a first
+addition into an empty position never clips. A discarded segment is not counted.
+The count is taken one ``clk`` cycle after the event that ``COUNT_SEGMENTS``
+counts, and ``COUNTER_CLEAR`` bit 8 acts one ``clk`` cycle after bits 0 to 7, so
+the two counters see every event and clear in the same order. A clear in the cycle
+of an event restarts the counter from that event, as for the other counters, and
+``COUNT_CLIPPED`` never exceeds the segments that ``COUNT_SEGMENTS`` counted since
+the same clear of bits 4 and 8. Both lanes' results are added in one cycle, and
+all 16 bits update together. A write to ``COUNTER_CLEAR`` or ``TABLE_COMMAND``
 acts exactly once. The write response of ``TABLE_COMMAND`` comes when the table
 access has finished, with the outcome in the state table section. A lane samples
 ``CONFIG`` when its segment starts.

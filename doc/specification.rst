@@ -134,13 +134,14 @@ gate and load on enables.
      - pending word
      - a pending load, the pending word's read, the combined pulse
    * - ``u_combiner.u_pipe_gate``
-     - read pipeline
+     - read pipeline, and from release 1.2 the write's lane tag and each lane's
+       clip state
      - a lane or egress read, each stage's valid
    * - ``u_combiner.u_valid_gate``
      - 512 word-valid flags
      - a combined write, the egress's ``clear_valid``
    * - ``u_combiner.u_sum_gate``
-     - adder output
+     - adder output, and from release 1.2 the 42 clip flags
      - a read in stage 2
    * - ``u_egress.u_close_gate``
      - closing queue
@@ -155,8 +156,10 @@ gate and load on enables.
      - stream output registers
      - a queued word, ``m_axis_cw_tvalid`` set
    * - ``u_status.u_count_gate``
-     - the six event counters
-     - each counter's event, a clear request
+     - the six event counters, and from release 1.2 ``COUNT_CLIPPED``, its
+       registered results and its delayed clear
+     - each counter's event, a clear request, and from release 1.2 a clear of
+       bit 8, the delayed clear and a registered clip result
    * - ``u_status.u_segment_gate``, ``u_status.u_pilot_gate``
      - segment and pilot monitors
      - each lane's monitor events, a result held, a clear request
@@ -590,6 +593,67 @@ that two segments share.
 
 The 512 valid flags are registers, cleared by the main reset and, for a slot's
 64 words, when the egress has read the slot's last word.
+
+Clipped segments
+~~~~~~~~~~~~~~~~
+
+From release 1.2, ``COUNT_CLIPPED`` counts the segments in which one or more
+LLR additions clipped. An addition clips when the combiner adds a field whose
+mask bit is set in the write and the exact sum lies outside -31 to +31, so that
+``sat31`` stores -31 or +31 in its place. A field that the write does not add to
+never counts. A position that reads as zero, because its slot is empty, counts
+only if its own addition clips. The demapper saturates every LLR to -31..+31,
+so it never gives -32, and a first addition into an empty position never clips.
+The exact sum of two stored values can be -32 (-31 plus -1), which clips to -31
+and counts.
+
+A segment counts once, if any of its writes clipped, its last write included.
+Contributions to a position are added in descriptor order, so the count does not
+depend on lane timing, and the model gives it exactly. A segment discarded at
+pairing never reaches the combiner and adds nothing.
+
+The logic follows the adders' exact sums. In the sum stage each field's flag is
+its mask bit and the test of the exact sum, and it is registered with the sum,
+behind the sum gate, within one gate of the adder. Nothing else hangs in the
+cycle of the one-cycle forward loop through ``sum_q``. In the next cycle, which
+``write_lane_q`` marks with the write's lane, the 42 flags are ORed. Each lane
+keeps one clip flag for the segment that it has in flight. The writes of a lane
+come in segment order, because the lane has one pending word, and the next
+segment's first write comes at least one frame after the last write of the
+segment before, so one flag a lane is enough. The flag is cleared in the cycle
+that the segment is counted, not when the next segment starts.
+
+The result of a lane is ``combined`` and the lane's flag ORed with the last
+write's flags, in the cycle of the ``combined`` pulse that ``COUNT_SEGMENTS``
+counts. The status unit registers it, so ``COUNT_CLIPPED`` counts one cycle after
+``COUNT_SEGMENTS``. The clip pipeline is one register deep (the registered
+result), so the delay is one cycle. ``COUNTER_CLEAR`` bit 8 is registered once
+before it acts, so that the two counters see events and clears in the same order:
+a clear of bits 4 and 8 in the cycle of a segment's ``combined`` pulse restarts
+both counters from that cycle's events. ``COUNT_CLIPPED`` never exceeds the
+segments counted by ``COUNT_SEGMENTS`` since the same clear. The clear is taken in
+the ``clk`` cycle that ``axil_phase`` marks, at the end of the ``clk_div2`` cycle in
+which ``bvalid`` is first high, and bit 8 acts one ``clk`` cycle later, still
+within the half of the next ``clk_div2`` cycle in which no read can sample a
+counter. A read accepted after the write response therefore sees the clear.
+
+The counter adds the registered results of both lanes, 0, 1 or 2, and stops at
+0xFFFF, all 16 bits in one cycle. In this implementation the read pipeline holds
+one lane's write a cycle, so two lanes' ``combined`` pulses never fall in one
+cycle, and the add of 2 is reached only by a unit test of the status unit.
+``rst_n`` clears the counter, the clip flags and the delayed clear, and
+``s_axil_aresetn`` alone leaves them.
+
+The change adds 65 registers: 42 clip flags behind the sum gate, two lane tags
+and two clip states behind the pipeline gate, and two registered results, the
+delayed clear and the 16-bit counter behind the status counter gate. The status
+counter gate's enable gains a clear of bit 8, the delayed clear and a registered
+result. The pipeline gate's enable is unchanged, since a write keeps it open in
+the cycle after the sum stage. The plan put the clip flags behind the pipeline
+gate. Its clock net is one buffer with 39 sinks, and 48 more sinks spread across
+the datapath raised its slew to 84 ps at the buffer and put the forward loop
+124 ps short at SS (run r19). The sum gate loads in exactly the cycles that the
+flags load and has seven leaves beside the adders, so the flags hang there.
 
 Egress
 ------
