@@ -1,0 +1,113 @@
+# Release 1.2 ECO: the clipped-segment counter on release 1.1's layout
+
+ECO_PATCH := eco/count_clipped.patch
+ECO_DIR := build/eco
+ECO_TREE := $(ECO_DIR)/tree
+ECO_SYNTH := $(ECO_TREE)/build/synth/snohomish_brd.v
+ECO_VARIANT := eco1
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/snohomish_brd/$(ECO_VARIANT)
+ECO_FINAL := $(ECO_RESULTS)/6_final
+ECO_STAMPS := $(FLOW_STAMPS)/$(ECO_VARIANT)
+ECO_CONFIG := signoff/snohomish_brd_eco1.toml
+ECO_CHECKS := $(SIGNOFF_OUT)/project_eco1
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: eco-tree eco-synth eco-equivalence eco-unit eco-edits eco eco-project-checks eco-signoff eco-force
+
+eco-force:
+
+# Copy the checkout and apply the patch
+# The copy holds the tracked files only, so that it does not depend on what was built before.
+# Its cases come from its own generator, and its design description names its files from the
+# project's root, where sign-off runs, with the bench's case folder as a define.
+$(ECO_DIR)/tree.hash: eco-force
+	@mkdir -p $(ECO_DIR)
+	@{ sha256sum $(ECO_PATCH); git ls-files -s; } | sha256sum > $@.new
+	@if cmp -s $@.new $@ && test -f $(ECO_TREE)/design.json; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/tree.done: $(ECO_DIR)/tree.hash
+	@echo "eco-tree: copying the checkout to $(ECO_TREE) and applying $(ECO_PATCH)"
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	@git ls-files -z | xargs -0 cp --parents -t $(ECO_TREE)
+	@patch -p1 -s -d $(ECO_TREE) < $(ECO_PATCH)
+	@cd $(ECO_TREE) && python3 tests/gen_cases.py > $(abspath $(ECO_DIR))/cases.log
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["inc"] = [p + f for f in d["inc"]]; \
+	  b = d["bench"]; b["files"] = [p + f for f in b["files"]]; b["inc"] = [p + f for f in b["inc"]]; \
+	  b["data"] = [p + f for f in b["data"]]; b["defines"] = b.get("defines", []) + ["CASE_ROOT=\"" + p + "tests/cases\""]; \
+	  d["spec"] = "doc/specification.rst"; d["model"] = p + d["model"]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_TREE)/design.json $(ECO_TREE) $(ECO_DIR)/design.json
+	@touch $@
+
+eco-tree: $(ECO_DIR)/tree.done
+
+# Synthesize the copy with the same script, and prove its netlist equal to its RTL
+eco-synth: eco-tree
+	$(MAKE) --no-print-directory -C $(ECO_TREE) synth
+
+eco-equivalence: eco-synth
+	$(MAKE) --no-print-directory -C $(ECO_TREE) equivalence PLACED_NETLIST=build/synth/snohomish_brd.v
+
+# Work out the netlist edits from release 1.1's final netlist and the copy's
+$(ECO_RESULTS)/7_0_edits.tcl: $(FLOW_STAMPS)/final.done $(ECO_SYNTH) scripts/eco_edits.py
+	@mkdir -p $(ECO_RESULTS)
+	python3 scripts/eco_edits.py --start $(FINAL).v --changed $(ECO_SYNTH) --platform $(ASAP7_DIR) --out $@.new \
+	  > $(ECO_RESULTS)/7_0_edits.log 2>&1 || { tail -n 5 $(ECO_RESULTS)/7_0_edits.log; exit 1; }
+	@tail -n 2 $(ECO_RESULTS)/7_0_edits.log
+	@mv $@.new $@
+
+eco-edits: eco-synth
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/7_0_edits.tcl
+
+# Apply the edits to a copy of release 1.1's database, route and repair, then write the views
+# Repair aims at these slacks, in ps, on the new logic only.
+ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_MARGIN ?= 5
+ECO_INPUTS := $(ECO_RESULTS)/7_0_edits.tcl $(PROJECT_DIR)/flow/eco_clipped.tcl $(PROJECT_DIR)/flow/timing_modes.tcl \
+  $(FLOW_STAMPS)/final.hash
+$(ECO_STAMPS)/eco.hash: eco-force
+	@mkdir -p $(ECO_STAMPS)
+	@for input in $(ECO_INPUTS); do test -f $$input || { echo "Missing input $$input"; exit 1; }; done
+	@{ echo "$(LAYPNR) $(FLOW_HOME) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)"; sha256sum $(ECO_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of the ECO changed"; fi
+
+$(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
+	@echo "ECO"
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/7_1_* $(ECO_RESULTS)/scan_chains.txt
+	cp $(FINAL).odb $(ECO_RESULTS)/7_0_start.odb
+	cp $(FINAL).sdc $(ECO_RESULTS)/7_0_start.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/7_0_scan_chains.txt
+	cp $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/lane_slices.txt $(ECO_RESULTS)/
+	ECO_EDITS=$(ECO_RESULTS)/7_0_edits.tcl ECO_CHAINS_IN=$(ECO_RESULTS)/7_0_scan_chains.txt \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_clipped.tcl RUN_LOG_NAME_STEM=7_1_eco \
+	  > $(FLOW_DIR)/eco.log 2>&1; \
+	grep -E "^ECO" $(FLOW_DIR)/eco.log; grep -q "^ECO: wrote 6_final" $(FLOW_DIR)/eco.log || \
+	  { echo "eco: the ECO stage failed, see $(FLOW_DIR)/eco.log"; exit 1; }
+	$(ECO_ORFS) do-gds > $(FLOW_DIR)/eco_gds.log 2>&1 || { tail -n 5 $(FLOW_DIR)/eco_gds.log; exit 1; }
+	test -s $(ECO_FINAL).gds
+	touch $@
+
+eco: eco-edits
+	$(MAKE) --no-print-directory $(ECO_STAMPS)/eco.done
+
+# Run the project's checks on the ECO database, as on release 1.1's
+eco-project-checks: eco
+	$(MAKE) --no-print-directory project-checks FLOW_RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) \
+	  FINAL_CHECKS=$(ECO_CHECKS) VIEWS_DIR=$(FLOW_DIR)/views_$(ECO_VARIANT) VIEWS_TOP_DIR=$(FLOW_DIR)/views_top_$(ECO_VARIANT) \
+	  GATE_HIDE_CHECK="$(MAKE) --no-print-directory -C $(ECO_TREE) gate-hide" \
+	  GATE_ACTIVITY_CHECK="$(MAKE) --no-print-directory -C $(ECO_TREE) gate-activity"
+
+# Run the unit bench of the status unit in both simulators: saturation at 0xFFFF, both lanes in
+# one cycle, and the delayed clear
+ECO_UNIT_FILES := tb/models/ICGx1_ASAP7_75t_L.v rtl/brd_clock_gate.sv rtl/brd_status.sv tb/clipped_count_tb.sv
+eco-unit: eco-tree
+	@cd $(ECO_TREE) && poppy sim $(ECO_UNIT_FILES) --top clipped_count_tb --seed 1 > ../unit_poppy.log 2>&1; \
+	  status=$$?; tail -n 1 ../unit_poppy.log; \
+	  test $$status -eq 0 && grep -q "^clipped_count_tb PASS" ../unit_poppy.log || \
+	    { echo "eco-unit: the unit bench failed in Poppy, see $(ECO_DIR)/unit_poppy.log"; exit 1; }
+	@cd $(ECO_TREE) && verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module clipped_count_tb -j 4 \
+	  --Mdir ../unit_obj -o bench $(ECO_UNIT_FILES) > ../unit_build.log 2>&1 && ../unit_obj/bench > ../unit_verilator.log 2>&1; \
+	  status=$$?; tail -n 1 ../unit_verilator.log; \
+	  test $$status -eq 0 && grep -q "^clipped_count_tb PASS" ../unit_verilator.log || \
+	    { echo "eco-unit: the unit bench failed in Verilator, see $(ECO_DIR)/unit_verilator.log"; exit 1; }
