@@ -13,9 +13,10 @@ export PLACED_NETLIST
 include tools/flow.mk
 include tools/pnr.mk
 -include tools/route.mk
+include tools/eco.mk
 
-.PHONY: ci model model-test cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
-  signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table \
+.PHONY: ci functions model model-test cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
+  signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table eco-image \
   hold-buffers gate-activity
 
 # Model-check the codeword-slot ordering, outside CI
@@ -90,8 +91,22 @@ check-slvt: place
 check-synth-vt: synth
 	python3 scripts/check_synth_vt.py $(addprefix --macro ,$(MACRO_NAMES)) $(SYNTH_NETLIST)
 
+# Sign off the function of release 1.1 and of the ECO's patched copy side by side
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+functions: eco-tree
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function \
+	  > $(SIGNOFF_OUT)/function.log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function_eco1 \
+	  > $(SIGNOFF_OUT)/function_eco1.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	for run in function function_eco1; do \
+	  echo "functions: $$run"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note)' $(SIGNOFF_OUT)/$$run.log; \
+	done; exit $$status
+
 # Everything that CI runs
-ci: model-test cases-check lint function synth check-synth-vt place equivalence early check-place check-supply check-slvt
+ci: model-test cases-check lint functions eco-unit synth check-synth-vt place equivalence eco-equivalence early \
+  check-place check-supply check-slvt
 	@echo "ci: every step passed"
 
 # Finished layout
@@ -102,6 +117,13 @@ FINAL_CHECKS := $(SIGNOFF_OUT)/project
 clock-gating: final
 	CHECK_LEFS="$(ASAP7_LEFS)" CHECK_DEF=$(FINAL).def CLOCK_GATING_REPORT=$(FLOW_WORK)/clock_gating.rpt \
 	  openroad -exit -no_init scripts/clock_gating_report.tcl
+
+# Draw the ECO region with the new cells marked
+eco-image: eco
+	ECO_IMAGE_LEFS="$(ASAP7_LEFS)" ECO_IMAGE_DEF=$(ECO_FINAL).def ECO_IMAGE_OUT=$(FLOW_DIR)/eco1.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -threads 4 scripts/eco_image.tcl \
+	  > $(FLOW_DIR)/eco_image.log 2>&1 || { tail -n 5 $(FLOW_DIR)/eco_image.log; exit 1; }
+	@grep "^eco_image:" $(FLOW_DIR)/eco_image.log
 
 # Check that no closed clock gate hides a register that should load
 gate-hide: synth
@@ -139,6 +161,9 @@ hold-buffers: final
 	  HOLD_BUFFERS_MEMORY_LIMIT=$(HOLD_BUFFERS_MEMORY_LIMIT) openroad -exit -no_init scripts/hold_buffers.tcl
 
 # Run the project's own checks on the finished layout
+# The ECO's run gives the gate checks of its patched copy.
+GATE_HIDE_CHECK ?= $(MAKE) --no-print-directory gate-hide
+GATE_ACTIVITY_CHECK ?= $(MAKE) --no-print-directory gate-activity
 project-checks: final
 	@printf '%s\n' $(foreach lef,$(ASAP7_LEFS),'read_lef $(lef)') 'read_def $(FINAL).def' \
 	  'source scripts/slvt_share.tcl' > build/check_slvt_final.tcl
@@ -152,20 +177,27 @@ project-checks: final
 	  "views_top=$(MAKE) --no-print-directory views-top" \
 	  "pin_table=python3 scripts/pin_table.py $(VIEWS_DIR)/snohomish_brd.lef --check doc/pins.rst" \
 	  "clock_gating=$(MAKE) --no-print-directory clock-gating" \
-	  "gate_hide=$(MAKE) --no-print-directory gate-hide" \
+	  "gate_hide=$(GATE_HIDE_CHECK)" \
 	  "hold_buffers=$(MAKE) --no-print-directory hold-buffers" \
-	  "gate_activity=$(MAKE) --no-print-directory gate-activity"
+	  "gate_activity=$(GATE_ACTIVITY_CHECK)"
 
-# Rebuild to GDS and sign off in full, both modes, with the project's checks beside it
+# Rebuild to GDS, apply the ECO and sign off both in full, both modes, with the project's checks
+# beside each; the two sign-off runs take turns, since each needs most of the memory
 SIGNOFF_FLAGS ?=
-signoff: synth final
+signoff: synth final eco
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: sign-off run $(SIGNOFF_FLAGS) in the background, log $(SIGNOFF_OUT)/full.log"
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & pid=$$!; \
-	  $(MAKE) --no-print-directory project-checks; checks=$$?; \
-	  wait $$pid; status=$$?; \
-	  grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log; \
-	  test $$checks -eq 0 || status=1; exit $$status
+	@status=0; \
+	echo "signoff: release 1.1 sign-off run $(SIGNOFF_FLAGS) in the background, log $(SIGNOFF_OUT)/full.log"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & pid=$$!; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	wait $$pid || status=1; \
+	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log; \
+	echo "signoff: ECO sign-off run $(SIGNOFF_FLAGS) in the background, log $(SIGNOFF_OUT)/full_eco1.log"; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full_eco1 > $(SIGNOFF_OUT)/full_eco1.log 2>&1 & pid=$$!; \
+	$(MAKE) --no-print-directory eco-project-checks || status=1; \
+	wait $$pid || status=1; \
+	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full_eco1.log; \
+	exit $$status
 
 # Power of an idle period on the finished layout, held to its goals; the bench, placement and
 # slack give the figures of the goals that it takes from the main configuration
@@ -174,23 +206,26 @@ idle-power: final
 	signoff run signoff/idle_power.toml --only $(IDLE_CHECKS) -j 4 --out $(SIGNOFF_OUT)/idle
 
 # Power and static drop on the workload, and the power of an idle period, at the slow and fast
-# corners, side by side; sign-off's own run gives the workload at TT and idle-power the idle period
+# corners, side by side; sign-off's own run gives the workload at TT and idle-power the idle period.
+# POWER_SUFFIX=_eco1 takes the ECO database's configurations.
 CORNER_POWER_RUNS := power_ss power_ff idle_power_ss idle_power_ff
+POWER_SUFFIX ?=
 corner-power: final
 	@mkdir -p $(SIGNOFF_OUT)
-	@for run in $(CORNER_POWER_RUNS); do \
+	@for run in $(addsuffix $(POWER_SUFFIX),$(CORNER_POWER_RUNS)); do \
 	  case $$run in power_*) checks=power,ir;; *) checks=power;; esac; \
 	  signoff run signoff/$$run.toml --only $$checks -j 3 --out $(SIGNOFF_OUT)/$$run \
 	    > $(SIGNOFF_OUT)/$$run.log 2>&1 & \
 	done; wait
-	@status=0; for run in $(CORNER_POWER_RUNS); do \
+	@status=0; for run in $(addsuffix $(POWER_SUFFIX),$(CORNER_POWER_RUNS)); do \
 	  grep -E '^(PASS|FAIL|N/A)' $(SIGNOFF_OUT)/$$run.log; \
 	  grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/$$run.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/$$run.log || \
 	    { echo "corner-power: $$run did not pass, see $(SIGNOFF_OUT)/$$run.log"; status=1; }; \
 	done; exit $$status
 
-# Release run from a clean checkout: the sign-off with the release bars and the project's checks,
-# then the power at the other corners and of an idle period, with the commit and the run time
+# Release run from a clean checkout: the sign-off of release 1.1 and of the ECO with the release
+# bars and the project's checks, then the power at the other corners and of an idle period on
+# both databases, with the commit and the run time
 RELEASE_RECORD := $(SIGNOFF_OUT)/release.txt
 release:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
@@ -198,12 +233,20 @@ release:
 	@start=$$(date +%s); \
 	{ echo "release: commit $$(git rev-parse HEAD)"; echo "release: started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; } > $(RELEASE_RECORD); \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release; status=$$?; \
-	signoff run signoff/idle_power.toml --only $(IDLE_CHECKS) -j 3 --out $(SIGNOFF_OUT)/idle > $(SIGNOFF_OUT)/idle.log 2>&1 & idle=$$!; \
-	$(MAKE) --no-print-directory corner-power || status=1; \
-	wait $$idle || status=1; \
+	for suffix in "" _eco1; do \
+	  signoff run signoff/idle_power$$suffix.toml --only $(IDLE_CHECKS) -j 3 --out $(SIGNOFF_OUT)/idle$$suffix \
+	    > $(SIGNOFF_OUT)/idle$$suffix.log 2>&1 & idle=$$!; \
+	  $(MAKE) --no-print-directory corner-power POWER_SUFFIX=$$suffix || status=1; \
+	  wait $$idle || status=1; \
+	done; \
 	end=$$(date +%s); \
 	{ echo "release: ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), $$(( (end - start) / 60 )) min $$(( (end - start) % 60 )) s"; \
-	  grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log; cat $(FINAL_CHECKS)/summary.txt; \
-	  for run in $(CORNER_POWER_RUNS) idle; do echo "release: $$run"; grep -E '^(PASS|FAIL|N/A|figures)' $(SIGNOFF_OUT)/$$run.log; done; \
+	  for suffix in "" _eco1; do \
+	    echo "release: sign-off$$suffix"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full$$suffix.log; \
+	  done; \
+	  echo "release: project checks"; cat $(FINAL_CHECKS)/summary.txt; \
+	  echo "release: project checks on the ECO database"; cat $(ECO_CHECKS)/summary.txt; \
+	  for run in $(CORNER_POWER_RUNS) idle $(addsuffix _eco1,$(CORNER_POWER_RUNS) idle); do \
+	    echo "release: $$run"; grep -E '^(PASS|FAIL|N/A|figures)' $(SIGNOFF_OUT)/$$run.log; done; \
 	  test $$status -eq 0 && echo "release: PASS" || echo "release: FAIL"; } >> $(RELEASE_RECORD); \
 	cat $(RELEASE_RECORD); exit $$status
