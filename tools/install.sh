@@ -3,7 +3,7 @@
 set -euo pipefail
 
 # Install the Debian packages that the scripts call
-packages="make python3 tcl"
+packages="make python3 tcl patch git"
 missing=""
 for package in $packages; do
     if ! dpkg -s "$package" >/dev/null 2>&1; then
