@@ -418,7 +418,8 @@ def main():
 
     # Copy the cones of the other registers
     registers, leaves, copied = copy_cones(edits, start, changed, functions)
-    print(f"eco-edits: {len(registers)} registers with copied cones, {copied} cells, leaves {' '.join(leaves)}")
+    print(f"eco-edits: {len(registers)} registers with copied cones, {copied} cells, {len(leaves)} registers at "
+          f"their inputs")
 
     # Widen the clock gate enables
     def clipped_qn(lane):
