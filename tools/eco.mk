@@ -12,9 +12,15 @@ ECO_CONFIG := signoff/snohomish_brd_eco1.toml
 ECO_CHECKS := $(SIGNOFF_OUT)/project_eco1
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
-.PHONY: eco-tree eco-synth eco-equivalence eco-unit eco-edits eco eco-project-checks eco-signoff eco-force
+.PHONY: release-1-1-check eco-tree eco-synth eco-equivalence eco-unit eco-edits eco eco-project-checks eco-signoff eco-force
 
 eco-force:
+
+# Check that the rebuilt release 1.1 is the released one, byte for byte
+release-1-1-check: synth final
+	@grep -v '^#' eco/release_1_1.sha256 | sha256sum -c - || \
+	  { echo "release-1-1-check: the rebuilt netlist or DEF differs from release 1.1's"; exit 1; }
+	@echo "release-1-1-check: synthesized netlist and final DEF equal release 1.1's"
 
 # Copy the checkout and apply the patch
 # The copy holds the tracked files only, so that it does not depend on what was built before.
