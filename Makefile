@@ -187,6 +187,7 @@ SIGNOFF_FLAGS ?=
 signoff: synth final eco
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
+	$(MAKE) --no-print-directory release-1-1-check || status=1; \
 	echo "signoff: release 1.1 sign-off run $(SIGNOFF_FLAGS) in the background, log $(SIGNOFF_OUT)/full.log"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & pid=$$!; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
