@@ -98,10 +98,15 @@ eco: eco-edits
 	$(MAKE) --no-print-directory $(ECO_STAMPS)/eco.done
 
 # Run the project's checks on the ECO database, as on release 1.1's
+# The closed-gate check takes each case that the copy's bench runs, the clipping case too, which
+# shares a bench entry with the edges case.
+ECO_GATE_HIDE_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(word.split("=", 1)[1] \
+  for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"] for word in entry.split() \
+  if word.startswith(("+test=", "+next="))))' $(ECO_TREE)/design.json)
 eco-project-checks: eco
 	$(MAKE) --no-print-directory project-checks FLOW_RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) \
 	  FINAL_CHECKS=$(ECO_CHECKS) VIEWS_DIR=$(FLOW_DIR)/views_$(ECO_VARIANT) VIEWS_TOP_DIR=$(FLOW_DIR)/views_top_$(ECO_VARIANT) \
-	  GATE_HIDE_CHECK="$(MAKE) --no-print-directory -C $(ECO_TREE) gate-hide" \
+	  GATE_HIDE_CHECK="$(MAKE) --no-print-directory -C $(ECO_TREE) gate-hide GATE_HIDE_RUNS='$(ECO_GATE_HIDE_RUNS)'" \
 	  GATE_ACTIVITY_CHECK="$(MAKE) --no-print-directory -C $(ECO_TREE) gate-activity"
 
 # Run the unit bench of the status unit in both simulators: saturation at 0xFFFF, both lanes in
