@@ -126,8 +126,9 @@ eco-image: eco
 	@grep "^eco_image:" $(FLOW_DIR)/eco_image.log
 
 # Check that no closed clock gate hides a register that should load
+GATE_HIDE_RUNS ?=
 gate-hide: synth
-	bash tools/gate_hide.sh $(SYNTH_NETLIST)
+	bash tools/gate_hide.sh $(SYNTH_NETLIST) $(GATE_HIDE_RUNS)
 
 # Record the workload's activity in RTL for the supply drop estimate
 IR_ACTIVITY_DIR := build/ir_activity
