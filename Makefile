@@ -202,7 +202,8 @@ signoff: synth final eco
 	exit $$status
 
 # Power of an idle period on the finished layout, held to its goals; the bench, placement and
-# slack give the figures of the goals that it takes from the main configuration
+# slack give the figures of the goals that it takes from the main configuration, and on the ECO
+# database the frozen check gives its cell counts
 IDLE_CHECKS := bench,placement,slack,power,goals
 idle-power: final
 	signoff run signoff/idle_power.toml --only $(IDLE_CHECKS) -j 4 --out $(SIGNOFF_OUT)/idle
@@ -236,7 +237,8 @@ release:
 	{ echo "release: commit $$(git rev-parse HEAD)"; echo "release: started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; } > $(RELEASE_RECORD); \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release; status=$$?; \
 	for suffix in "" _eco1; do \
-	  signoff run signoff/idle_power$$suffix.toml --only $(IDLE_CHECKS) -j 3 --out $(SIGNOFF_OUT)/idle$$suffix \
+	  checks=$(IDLE_CHECKS); test -z "$$suffix" || checks=$$checks,frozen; \
+	  signoff run signoff/idle_power$$suffix.toml --only $$checks -j 3 --out $(SIGNOFF_OUT)/idle$$suffix \
 	    > $(SIGNOFF_OUT)/idle$$suffix.log 2>&1 & idle=$$!; \
 	  $(MAKE) --no-print-directory corner-power POWER_SUFFIX=$$suffix || status=1; \
 	  wait $$idle || status=1; \
