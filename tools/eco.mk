@@ -12,7 +12,8 @@ ECO_CONFIG := signoff/snohomish_brd_eco1.toml
 ECO_CHECKS := $(SIGNOFF_OUT)/project_eco1
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
-.PHONY: release-1-1-check eco-tree eco-synth eco-equivalence eco-unit eco-edits eco eco-project-checks eco-signoff eco-force
+.PHONY: release-1-1-check eco-tree eco-synth eco-equivalence eco-unit eco-edits eco eco-project-checks \
+  eco-project-checks-frozen eco-signoff eco-force
 
 eco-force:
 
@@ -103,8 +104,13 @@ eco: eco-edits
 ECO_GATE_HIDE_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(word.split("=", 1)[1] \
   for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"] for word in entry.split() \
   if word.startswith(("+test=", "+next="))))' $(ECO_TREE)/design.json)
+# eco-project-checks-frozen takes both layouts as they stand, for make signoff, where it runs
+# beside the ECO database's sign-off run.
 eco-project-checks: eco
-	$(MAKE) --no-print-directory project-checks FLOW_RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) \
+	$(MAKE) --no-print-directory eco-project-checks-frozen
+
+eco-project-checks-frozen:
+	$(MAKE) --no-print-directory $(FROZEN_FLOW) project-checks CHECK_MAKE_FLAGS='$(FROZEN_FLOW)' FLOW_RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) \
 	  FINAL_CHECKS=$(ECO_CHECKS) VIEWS_DIR=$(FLOW_DIR)/views_$(ECO_VARIANT) VIEWS_TOP_DIR=$(FLOW_DIR)/views_top_$(ECO_VARIANT) \
 	  GATE_HIDE_CHECK="$(MAKE) --no-print-directory -C $(ECO_TREE) gate-hide GATE_HIDE_RUNS='$(ECO_GATE_HIDE_RUNS)'" \
 	  GATE_ACTIVITY_CHECK="$(MAKE) --no-print-directory -C $(ECO_TREE) gate-activity"

@@ -38,12 +38,19 @@ ROUTE_GATE_WNS_PS ?= -30
 # Hash a stage's inputs and the values of its settings
 # The settings as the flow resolves them are kept beside the hash, so that a
 # changed value restarts the stage that reads it and no earlier one.
+# When a stage's hash changes, the lines of its settings and inputs that changed are printed.
 define stage_hash
 	@mkdir -p $(FLOW_STAMPS)
 	@for input in $(2); do test -f $$input || { echo "Missing input $$input"; exit 1; }; done
+	@touch $(basename $@).settings $(basename $@).inputs
+	@mv $(basename $@).settings $(basename $@).settings.old
+	@mv $(basename $@).inputs $(basename $@).inputs.old
 	@$(ORFS_QUERY) $(addprefix print-,$(1)) > $(basename $@).settings
+	@sha256sum $(2) > $(basename $@).inputs
 	@{ echo "$(LAYPNR) $(FLOW_HOME)"; sha256sum $(2) $(basename $@).settings; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; \
+	  diff $(basename $@).settings.old $(basename $@).settings | cut -c 1-300 | head -n 20; \
+	  diff $(basename $@).inputs.old $(basename $@).inputs | head -n 20; true; fi
 endef
 
 route-force:
