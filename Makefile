@@ -75,7 +75,7 @@ early: place
 
 # Hold the placed design to the floorplan and scan targets
 check-place: place
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(PLACED).def
+	$(MAKE) --no-print-directory $(CHECK_MAKE_FLAGS) check-floorplan CHECK_DEF=$(PLACED).def
 
 # Check that every supply pin is on the grid's nets
 check-supply: place
@@ -119,11 +119,12 @@ clock-gating: final
 	  openroad -exit -no_init scripts/clock_gating_report.tcl
 
 # Draw the ECO region with the new cells marked
-eco-image: eco
-	ECO_IMAGE_LEFS="$(ASAP7_LEFS)" ECO_IMAGE_DEF=$(ECO_FINAL).def ECO_IMAGE_OUT=$(FLOW_DIR)/eco1.png \
+eco-image: final eco
+	ECO_IMAGE_LEFS="$(ASAP7_LEFS)" ECO_IMAGE_DEF=$(ECO_FINAL).def ECO_IMAGE_BASE_DEF=$(FINAL).def ECO_IMAGE_OUT=$(FLOW_DIR)/eco1.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -threads 4 scripts/eco_image.tcl \
 	  > $(FLOW_DIR)/eco_image.log 2>&1 || { tail -n 5 $(FLOW_DIR)/eco_image.log; exit 1; }
 	@grep "^eco_image:" $(FLOW_DIR)/eco_image.log
+	@grep -q "^eco_image: wrote" $(FLOW_DIR)/eco_image.log || { echo "eco-image: no picture written"; exit 1; }
 
 # Check that no closed clock gate hides a register that should load
 GATE_HIDE_RUNS ?=
@@ -163,6 +164,12 @@ hold-buffers: final
 
 # Run the project's own checks on the finished layout
 # The ECO's run gives the gate checks of its patched copy.
+# FROZEN_FLOW makes make take the finished layout as it stands: with it, make neither hashes the
+# layout stages' inputs again nor redoes a stage, so that checks run beside a sign-off run, or on
+# the ECO database, can never restart the flow under it. CHECK_MAKE_FLAGS passes it on to the
+# checks' own make calls.
+FROZEN_FLOW := -o $(FLOW_STAMPS)/final.done -o $(FLOW_STAMPS)/place-gp.done
+CHECK_MAKE_FLAGS ?=
 GATE_HIDE_CHECK ?= $(MAKE) --no-print-directory gate-hide
 GATE_ACTIVITY_CHECK ?= $(MAKE) --no-print-directory gate-activity
 project-checks: final
@@ -171,15 +178,15 @@ project-checks: final
 	bash scripts/project_checks.sh $(FINAL_CHECKS) \
 	  "scan_shift=bash tools/scan_shift.sh $(FINAL).v $(dir $(FINAL))scan_chains.txt" \
 	  "reset_sim=bash tools/netlist_reset_sim.sh $(FINAL).v" \
-	  "clock_report=$(MAKE) --no-print-directory clock-report" \
-	  "floorplan=$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL).def" \
+	  "clock_report=$(MAKE) --no-print-directory $(CHECK_MAKE_FLAGS) clock-report" \
+	  "floorplan=$(MAKE) --no-print-directory $(CHECK_MAKE_FLAGS) check-floorplan CHECK_DEF=$(FINAL).def" \
 	  "supply=CHECK_LEFS='$(ASAP7_LEFS)' CHECK_DEF=$(FINAL).def openroad -exit -no_init scripts/check_supply.tcl" \
 	  "slvt_share=openroad -exit -no_init build/check_slvt_final.tcl" \
-	  "views_top=$(MAKE) --no-print-directory views-top" \
+	  "views_top=$(MAKE) --no-print-directory $(CHECK_MAKE_FLAGS) views-top" \
 	  "pin_table=python3 scripts/pin_table.py $(VIEWS_DIR)/snohomish_brd.lef --check doc/pins.rst" \
-	  "clock_gating=$(MAKE) --no-print-directory clock-gating" \
+	  "clock_gating=$(MAKE) --no-print-directory $(CHECK_MAKE_FLAGS) clock-gating" \
 	  "gate_hide=$(GATE_HIDE_CHECK)" \
-	  "hold_buffers=$(MAKE) --no-print-directory hold-buffers" \
+	  "hold_buffers=$(MAKE) --no-print-directory $(CHECK_MAKE_FLAGS) hold-buffers" \
 	  "gate_activity=$(GATE_ACTIVITY_CHECK)"
 
 # Rebuild to GDS, apply the ECO and sign off both in full, both modes, with the project's checks
@@ -191,12 +198,12 @@ signoff: synth final eco
 	$(MAKE) --no-print-directory release-1-1-check || status=1; \
 	echo "signoff: release 1.1 sign-off run $(SIGNOFF_FLAGS) in the background, log $(SIGNOFF_OUT)/full.log"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & pid=$$!; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory $(FROZEN_FLOW) project-checks CHECK_MAKE_FLAGS='$(FROZEN_FLOW)' || status=1; \
 	wait $$pid || status=1; \
 	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log; \
 	echo "signoff: ECO sign-off run $(SIGNOFF_FLAGS) in the background, log $(SIGNOFF_OUT)/full_eco1.log"; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full_eco1 > $(SIGNOFF_OUT)/full_eco1.log 2>&1 & pid=$$!; \
-	$(MAKE) --no-print-directory eco-project-checks || status=1; \
+	$(MAKE) --no-print-directory eco-project-checks-frozen || status=1; \
 	wait $$pid || status=1; \
 	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full_eco1.log; \
 	exit $$status
@@ -240,7 +247,7 @@ release:
 	  checks=$(IDLE_CHECKS); test -z "$$suffix" || checks=$$checks,frozen; \
 	  signoff run signoff/idle_power$$suffix.toml --only $$checks -j 3 --out $(SIGNOFF_OUT)/idle$$suffix \
 	    > $(SIGNOFF_OUT)/idle$$suffix.log 2>&1 & idle=$$!; \
-	  $(MAKE) --no-print-directory corner-power POWER_SUFFIX=$$suffix || status=1; \
+	  $(MAKE) --no-print-directory $(FROZEN_FLOW) corner-power POWER_SUFFIX=$$suffix || status=1; \
 	  wait $$idle || status=1; \
 	done; \
 	end=$$(date +%s); \
