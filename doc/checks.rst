@@ -133,3 +133,45 @@ missing tool, file or report) fails as well.
    * - ``idle_gaps``, ``reset_axil`` idle resets, ``reset_main`` busy resets
      - The clock gating review's cases G2 and G3
      - RTL copies whose gate enables lack the reset term or the other units' events (run r11)
+   * - ``scripts/eco_edits.py`` (``make eco``)
+     - Release 1.2: each clip flag built from release 1.1's nets equals its mask and the exact
+       sum on 2,048 random register states; every field's taps, every copied register and every
+       clock gate are found, or the script stops
+     - A flag built with a wrong test for the sum -32 (run r19, field 0)
+   * - ``flow/eco_clipped.tcl`` (``make eco``)
+     - Release 1.2: every chain of the table is walked from its scan input with the table's
+       length, every new register finds a chain flop on its clock leaf, no chain passes 500
+       flops, and every new cell has a neighbour to aim at
+     - The first walk, through buffers alone, found 725 of the 9,892 chain flops, since the
+       chains also pass inverter pairs, and the stage stopped at the first new register without
+       a chain flop on its leaf (run r19)
+   * - ``tests/gen_cases.py`` (patched), case ``clipping``
+     - Release 1.2: the case holds every scenario it names (clips by gain in QPSK and 8PSK, on
+       either side alone, in a last word alone, at the second addition of a shared word, the
+       largest LLR into an empty position, a clip at ``rst_n``, a count kept by
+       ``s_axil_aresetn``, the sweep's one last-word clip)
+     - Each check, fed records with its scenario removed
+   * - ``+test=edges +next=clipping`` (patched bench)
+     - Release 1.2: ``COUNT_CLIPPED`` against the model in every run, and in the sweep equal
+       counts after a clear of bits 4 and 8 at each cycle from 8 before to 7 after a segment's
+       ``combined`` pulse, with both outcomes seen
+     - RTL copies with an undelayed clear of bit 8, the last word's clip missed, the mask left
+       out of the flags, one side of the test alone, the lane tag stuck, the clip state never
+       cleared, and the registered result left out of the counter gate's enable
+   * - ``tb/clipped_count_tb.sv`` (``make eco-unit``)
+     - Release 1.2: the status unit alone counts to 0xFFFE one cycle after ``COUNT_SEGMENTS``,
+       saturates at 0xFFFF when both lanes' results come in one cycle, steps from 0x00FF and
+       0x7FFF in full, and restarts right after clears of bits 4 and 8 in the event's cycle and
+       in the delay cycle, in both simulators
+     - Copies of the status unit that restart from 0, wrap, lack the gate enable, or clear
+       without the delay; each failed in both simulators
+   * - ``make release-1-1-check`` (``eco/release_1_1.sha256``)
+     - Release 1.2: the rebuilt release 1.1 synthesized netlist and final DEF equal those of
+       run r18, byte for byte
+     - A copy of the hash file with one hash altered (run r19)
+   * - ``make eco-image`` (``scripts/eco_image.tcl``)
+     - Release 1.2: the picture marks every cell that release 1.1's final DEF lacks, fill and
+       taps aside, and the target fails when no new cell is found or no picture is written
+     - Release 1.1's final DEF given as both databases: no new cell, and the target failed.
+       Before the check of the written picture, the target passed that run, since the
+       program's GUI mode exits 0 after the script's ``exit 1`` (run r19)

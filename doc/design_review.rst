@@ -10,7 +10,10 @@ plan after RTL freeze. Finding 28 had already answered a fifth case of that
 review. Findings G1 to G4 came from a review of the clock gating
 change after the first signed-off layout, with three minor findings (G5 to G7).
 Findings M1 and M2 came from a review of the memory clock gating of release 1.1,
-with two minor findings (M3 and M4).
+with two minor findings (M3 and M4). Findings E1 and E2 came from a review of the
+release 1.2 clipped-segment counter and its ECO, with five minor findings (E4 to E8).
+Finding E3 came from the first ECO run on release 1.1's layout (run r19) and was
+worked through in the same way.
 
 The last column names what covers the finding: a testbench run (``+test=NAME``),
 a project check, a check of the sign-off command, or a recorded run. Runs are
@@ -419,3 +422,87 @@ Where nothing covers a finding, the column says so and names what the fix rests 
        its chip enable. The Memory gates section of the specification lists them.
      - No test. The gate activity check (``tb/gate_activity.sv``) shows that no
        memory gate is open in an idle gap (run r17).
+   * - E1
+     - Segment A's only clip is in its last word. The word is written, and
+       ``COUNT_SEGMENTS`` counts A, in cycle t, but the registered clip is seen in
+       t+1. Counted in t, A is missed and its clip counts for the lane's next
+       segment. Counted in t+1, a clear of bits 4 and 8 in cycle t leaves one
+       clipped segment out of none.
+     - serious
+     - The clip result of a segment is its lane's flag ORed with the last write's
+       flags, in the cycle of ``combined``, and is registered once, so the count
+       comes one cycle after ``COUNT_SEGMENTS``. Bit 8 of ``COUNTER_CLEAR`` is
+       registered once too. The write response still comes after every clear has
+       acted (Clipped segments in the specification).
+     - ``+test=edges +next=clipping``: a segment whose only clip is in its last
+       word, and a sweep of 16 trials with clears of bits 4 and 8 from 8 cycles
+       before to 7 after its ``combined`` pulse, in both ``clk`` phases, each
+       reading equal counts, with both outcomes seen. ``make eco-unit``: clears in
+       the event's cycle and in the delay cycle. A copy without the delay on bit 8
+       failed the sweep at the delay cycle.
+   * - E2
+     - With about 20 registers, the 42 clip terms are masked and ORed before they
+       are registered: the bypass mux, the adders, the overflow test, a mask gate,
+       three levels of OR and a wire across the 252-bit datapath, where the loop
+       has only the saturation mux left.
+     - serious
+     - One flag a field, registered with the sum: the overflow test of the exact
+       sum and one mask gate. The 42 flags are ORed in the next cycle. Each sum
+       net of the loop gets one pin, the sign bit through an inverter beside it.
+     - Sign-off ``slack`` on the ECO database (run r19): the loop through
+       ``sum_q`` at SS fell from +76.3 ps to +34.3 ps, the new registers have
+       +46.2 ps, and the block's worst path stays the interpolator's at +30.1 ps,
+       against the +25 ps goal.
+   * - E3
+     - The plan hangs the 42 clip flags on the combiner's pipeline gate. That
+       gate's clock net is one buffer with 39 sinks. With the 48 new registers of
+       the combiner on it, spread over the datapath, the buffer drove 92 fF at an
+       84 ps edge, the pipeline registers saw a 160 ps edge, and the loop missed
+       setup by 124 ps at SS.
+     - serious
+     - The flags hang on the leaves of the sum gate, which opens in exactly the
+       cycles that they load and has seven leaves beside the adders. The lane
+       tags and clip states stay on the pipeline gate, and the clip results are
+       registered in the status unit, on the counter's gate.
+     - Run r19 (the first ECO trial, then the loop at +25.2 ps by the flow's
+       own timing and +34.3 ps at sign-off), ``make clock-report`` on the ECO
+       database, and sign-off ``clocks`` and ``frozen``.
+   * - E4
+     - The frozen table keeps a clock tree that the change must alter.
+     - minor
+     - Its exceptions are exactly the 65 new registers that the gated clocks
+       gain as sinks, each group with its reason. The change removes no cell.
+       Replaced fill is not counted as a moved cell and needs no exception.
+     - Sign-off ``frozen`` on the ECO database (run r19): ports, pins, pin order,
+       outline, placement and clock tree kept, 534 cells added, none moved,
+       removed or resized.
+   * - E5
+     - A carry register between the counter's halves would let a read return
+       0x0000 for 0x00FF plus one.
+     - minor
+     - All 16 bits update in one cycle.
+     - ``make eco-unit``: 0x00FF to 0x0100 and 0x7FFF to 0x8000 read in full.
+   * - E6
+     - A lane can have its next segment's first writes in flight before the older
+       segment is counted.
+     - minor
+     - The writes of a lane come in segment order, so one clip flag a lane holds
+       the segment in flight, cleared in the cycle that the segment is counted.
+     - ``+test=edges +next=clipping`` (clipping and clean segments of both lanes
+       in traffic, compared with the model). A copy whose clip state was never
+       cleared failed.
+   * - E7
+     - The ECO must be proven against the patched netlist and the patched RTL.
+     - minor
+     - The configuration's design is the patched copy and its synthesized
+       netlist is the copy's.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO database (run r19), and ``make
+       eco-equivalence`` in CI (the copy's netlist against its RTL).
+   * - E8
+     - Release 1.1's database is filled, so fill must go where new cells are placed.
+     - minor
+     - The ECO takes fill out around each new cell's aim, places the new cells
+       with every other cell held, puts back under its own name the fill that they
+       do not cover, and fills the gaps that are left.
+     - Run r19: 2,427 fill cells replaced, sign-off ``placement`` and ``frozen``
+       pass with no cell moved.

@@ -39,6 +39,14 @@ Views
 ``make views`` writes the hand-off views of the routed block to ``build/flow/views``. The release
 views come from the release layout, at the commit named in the README's release section.
 
+From release 1.2 the views come from the ECO database, flow variant ``eco1``, which adds
+``COUNT_CLIPPED`` (register 0x028 and ``COUNTER_CLEAR`` bit 8, in the interface document) to
+release 1.1's layout without moving a cell or a pin. ``make eco-project-checks`` writes them to
+``build/flow/views_eco1`` and checks the abstract's pins against the pin table, which release 1.2
+keeps. Their outline, pins, supply straps and clock pins are release 1.1's, so nothing at the top
+level changes but the timing models and the netlist. Until the release 1.2 run is made, the
+released views are release 1.1's.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66

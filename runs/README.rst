@@ -204,3 +204,15 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - 0 after detailed routing
      - 9,775
      - ``r18_release.rst``
+   * - r19
+     - ``c8e6fa3`` to ``d07fb19``
+     - ECO of the release 1.2 counter on r18's database (``make eco``), four trials and a
+       sign-off trial, then the ECO database's sign-off at ``d07fb19`` (SIGNOFF PASS), with
+       its project checks and power runs
+     - +30.1 (extracted)
+     - 0
+     - +11.0 at FF
+     - none
+     - 0 after detailed routing
+     - 9,840
+     - ``r19_eco.rst``

@@ -50,6 +50,43 @@ with the requirements' fixed memory power for the drop analysis (24 mW) and with
 The IR drop is the block's own, fed from all its M9 straps, which are its supply pins. The top
 level's drop comes on top of it and has the rest of the 3% budget.
 
+## Release 1.2, in progress
+
+Release 1.2 adds one read-only register, `COUNT_CLIPPED` at 0x028, which counts the segments in
+which one or more LLR additions clipped at -31 or +31 ([interface](doc/interface.rst),
+Clipped segments in the [specification](doc/specification.rst)). It is made as a functional ECO
+on release 1.1's routed database, which stays the released design: its RTL, bench, constraints
+and flow scripts are as released, and make rebuilds its database as before.
+
+- `eco/count_clipped.patch` changes the RTL, the model, the bench and the case generator, and adds
+  a unit bench of the status unit. `make eco-tree` applies it to a copy of the checkout under
+  `build/eco/tree`, `make eco-equivalence` synthesizes the copy with the same script and proves
+  that netlist equal to its RTL, and `make eco-unit` runs the unit bench.
+- `make eco` takes release 1.1's final database and runs the ECO stage (`flow/eco_clipped.tcl`,
+  with the edits that `scripts/eco_edits.py` works out), which writes the flow variant `eco1`.
+- `signoff/snohomish_brd_eco1.toml` signs off the ECO database against the patched copy, with a
+  `[frozen]` table against release 1.1's final DEF and the release 1.2 goals. `make signoff` and
+  `make release` run both configurations and the project's checks on both databases.
+
+The ECO run r19 ([record](runs/r19_eco.rst)) added 534 cells (65 registers, 452 gates and 17 hold
+buffers) and moved, removed or resized none. Sign-off of the ECO database gave setup +30.1 ps at
+SS and hold +11.0 ps at FF, as release 1.1, with the combiner's forward loop at +34.3 ps against
++76.3 ps before the change. The release run of 1.2 has not been made yet, so release 1.1 stays
+the released design and its figures stand in the table above.
+
+Open or weak, with the reason:
+
+- The plan put the clip flags behind the combiner's pipeline gate. They hang on the sum gate,
+  because the pipeline gate's single clock buffer could not take 48 more sinks (design review
+  finding E3), so three gated clocks gain registers, not two.
+- The two lanes' results never fall in one cycle at the top level, since the read pipeline holds
+  one lane's write a cycle. The counter's add of 2, and its saturation at 0xFFFF, are shown by
+  the unit bench alone, which sign-off does not run.
+- Three lost resets of the new logic (the status unit's registered results and delayed clear, and
+  the combiner's lane tags) survive a probe outside sign-off's draw, since each register reloads
+  zero within any reset that the interface allows. Each has a row in `tb/pending`.
+- The loop through `sum_q` lost 42 ps of its slack to the taps on the adders' sum nets.
+
 ## Release 1.1
 
 Release 1.1 is commit `8e411b6`. `make release` ran in a fresh clone of it with an empty build
@@ -188,10 +225,12 @@ The test command is:
     make ci
 
 It runs the reference model's self-check, checks that the committed bench cases equal the
-generator's output, lints the RTL, runs `signoff run --only lock,design,bench,coverage,mutants`,
+generator's output, lints the RTL, runs `signoff run --only lock,design,bench,coverage,mutants`
+on release 1.1 and on the release 1.2 copy side by side, runs the copy's unit bench,
 synthesizes and checks that the netlist has no SLVT cell, runs the layout flow through detailed
-placement, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed
-DEF, and checks the placed design against the floorplan, scan, slice, supply and SLVT rules. `.ci/run` calls it. It takes about 20 minutes.
+placement, proves the placed netlist equal to the RTL and the copy's netlist equal to its RTL,
+runs `signoff run --early` on the placed DEF, and checks the placed design against the floorplan,
+scan, slice, supply and SLVT rules. `.ci/run` calls it. It takes about 25 minutes.
 The project's own checks, and how each was seen to fail, are listed in
 [doc/checks.rst](doc/checks.rst).
 
@@ -205,12 +244,16 @@ off in both modes and runs the project's checks beside it, which write and time 
 views. It then gives the sign-off power and drop on the workload at SS and FF and the power of
 an idle period at SS, TT and FF (`make corner-power`, `make idle-power`, the latter held to the
 release's idle goals), and writes the commit, the run time and every summary line to
-`build/signoff/release.txt`. It takes about two hours on four threads.
+`build/signoff/release.txt`. For release 1.1 it took about two hours on four threads. It now also
+applies the release 1.2 ECO and signs off the ECO database and its power runs the same way, which
+has not been timed in a release run yet.
 
 Other targets: `make bench` runs the twelve bench runs in the two-state simulator, `make synth`,
 `make place` and `make layout-image` run single stages, and `make cases` regenerates the bench
-cases from the model. `make signoff` rebuilds the layout to GDS and runs the whole sign-off with
-the project's checks beside it on the final layout. `make views` writes the hand-off views (GDS,
+cases from the model. `make signoff` rebuilds the layout to GDS, applies the release 1.2 ECO, and
+runs the whole sign-off of each database in turn with the project's checks beside it.
+`make eco-project-checks` runs the project's checks on the ECO database alone, and `make
+eco-image` draws the ECO region with the new cells marked. `make views` writes the hand-off views (GDS,
 LEF, a timing model at each corner, netlist, SPEF, SDC and the scan chain table), `make views-top`
 times them at a top level, and `make pin-table` writes the abstract's pin table
 (`doc/pins.rst`) from them. `make clock-gating` counts the registers behind clock gates, `make
@@ -231,6 +274,7 @@ changes. Build results go to `build/`.
 | `tb/` | the top-level testbench, the gate activity check bound into it, simulation models of the memories and the clock gates, and `tb/pending`, the open items that the project lists |
 | `model/` | the bit-exact reference model and its self-check, and the Murphi models of the slot ordering |
 | `tests/` | the case generator and the cases it writes |
+| `eco/` | the release 1.2 patch that make applies to a copy of the checkout |
 | `constraints/` | `func.sdc`, `shift.sdc`, and `views.sdc` for the timing models |
 | `flow/` | layout flow settings and scripts: floorplan, macros, pins, grid, scan, slices |
 | `scripts/` | lint and the project's own checks |
