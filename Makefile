@@ -16,7 +16,7 @@ include tools/pnr.mk
 include tools/eco.mk
 
 .PHONY: ci functions model model-test cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
-  signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table eco-image \
+  signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table eco-image eco-paths \
   hold-buffers gate-activity
 
 # Model-check the codeword-slot ordering, outside CI
@@ -125,6 +125,23 @@ eco-image: final eco
 	  > $(FLOW_DIR)/eco_image.log 2>&1 || { tail -n 5 $(FLOW_DIR)/eco_image.log; exit 1; }
 	@grep "^eco_image:" $(FLOW_DIR)/eco_image.log
 	@grep -q "^eco_image: wrote" $(FLOW_DIR)/eco_image.log || { echo "eco-image: no picture written"; exit 1; }
+
+# Slack of the paths that the ECO touches, before and after: the loop, the new registers, the
+# registers already on the gated clocks that gain registers, and the read data, at SS and FF, on
+# the inputs of the two sign-off runs that make signoff leaves in $(SIGNOFF_OUT)
+ECO_PATHS_OUT := $(SIGNOFF_OUT)/eco_paths
+ECO_PATHS_RUNS ?= full full_eco1
+eco-paths:
+	@mkdir -p $(ECO_PATHS_OUT)
+	@for run in $(ECO_PATHS_RUNS); do for corner in SS FF; do \
+	  ECO_PATHS_RUN=$(SIGNOFF_OUT)/$$run ECO_PATHS_CORNER=$$corner ECO_PATHS_SDC=constraints/func.sdc \
+	    ECO_PATHS_REPORT=$(ECO_PATHS_OUT)/$${run}_$$corner.rpt \
+	    $(OPENROAD) -exit -no_init -threads 2 scripts/eco_paths.tcl > $(ECO_PATHS_OUT)/$${run}_$$corner.log 2>&1 & \
+	done; done; wait
+	@status=0; for run in $(ECO_PATHS_RUNS); do for corner in SS FF; do \
+	  grep "^eco_paths:" $(ECO_PATHS_OUT)/$${run}_$$corner.log | sed "s/^/$$run /"; \
+	  grep -q "^eco_paths: PASS" $(ECO_PATHS_OUT)/$${run}_$$corner.log || status=1; \
+	done; done; exit $$status
 
 # Check that no closed clock gate hides a register that should load
 GATE_HIDE_RUNS ?=

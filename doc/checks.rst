@@ -175,3 +175,10 @@ missing tool, file or report) fails as well.
      - Release 1.1's final DEF given as both databases: no new cell, and the target failed.
        Before the check of the written picture, the target passed that run, since the
        program's GUI mode exits 0 after the script's ``exit 1`` (run r19)
+   * - ``make eco-paths`` (``scripts/eco_paths.tcl``)
+     - Release 1.2: worst setup and hold slack of the combiner's loop, the new registers, the
+       registers already on the three gated clocks that gain registers, and the read data, on
+       the libraries, layout and parasitics that each sign-off run timed; it fails when a
+       sign-off run's timing script, one of its inputs or an endpoint group is missing. Its
+       whole-design figures equal sign-off's (+30.1 ps at SS and +11.0 ps at FF, run r19)
+     - A sign-off folder without a timing step (run r19)
