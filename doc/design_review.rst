@@ -449,10 +449,11 @@ Where nothing covers a finding, the column says so and names what the fix rests 
      - One flag a field, registered with the sum: the overflow test of the exact
        sum and one mask gate. The 42 flags are ORed in the next cycle. Each sum
        net of the loop gets one pin, the sign bit through an inverter beside it.
-     - Sign-off ``slack`` on the ECO database (run r19): the loop through
-       ``sum_q`` at SS fell from +76.3 ps to +34.3 ps, the new registers have
-       +46.2 ps, and the block's worst path stays the interpolator's at +30.1 ps,
-       against the +25 ps goal.
+     - Sign-off ``slack`` on the ECO database (runs r19 and r20), and ``make
+       eco-paths`` on the inputs of the sign-off runs: the loop through ``sum_q``
+       at SS is +76.3 ps on release 1.1's database and +34.3 ps on the ECO
+       database, the new registers have +46.2 ps, and the block's worst path
+       stays the interpolator's at +30.1 ps, against the +25 ps goal.
    * - E3
      - The plan hangs the 42 clip flags on the combiner's pipeline gate. That
        gate's clock net is one buffer with 39 sinks. With the 48 new registers of

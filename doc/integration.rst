@@ -44,8 +44,12 @@ From release 1.2 the views come from the ECO database, flow variant ``eco1``, wh
 release 1.1's layout without moving a cell or a pin. ``make eco-project-checks`` writes them to
 ``build/flow/views_eco1`` and checks the abstract's pins against the pin table, which release 1.2
 keeps. Their outline, pins, supply straps and clock pins are release 1.1's, so nothing at the top
-level changes but the timing models and the netlist. Until the release 1.2 run is made, the
-released views are release 1.1's.
+level changes but the timing models and the netlist. The release 1.2 views are those of the
+release run r20 at ``9361ed7``. ``COUNT_CLIPPED`` is read-only, 16 bits and saturating; it
+counts the segments in which one or more LLR additions clipped, one cycle after
+``COUNT_SEGMENTS`` counts them, and bit 8 of ``COUNTER_CLEAR`` clears it. ``rst_n`` clears it
+and ``s_axil_aresetn`` alone leaves it. Host software that read 0x028 as reserved in release
+1.1 read zero there; from release 1.2 the word holds the count.
 
 .. list-table::
    :header-rows: 1

@@ -216,3 +216,14 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - 0 after detailed routing
      - 9,840
      - ``r19_eco.rst``
+   * - r20
+     - ``9361ed7``
+     - release 1.2: ``make release`` from a clean checkout, release 1.1 rebuilt and the ECO
+       applied, both signed off with the release bars; figures of the ECO database
+     - +30.1 (extracted)
+     - 0
+     - +11.0 at FF
+     - none
+     - 0 after detailed routing
+     - 9,840
+     - ``r20_release.rst``

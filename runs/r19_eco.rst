@@ -210,5 +210,8 @@ What failed or went unchecked
 - The ECO was then run again, from the same inputs, and the sign-off above is of that
   database. Whether two ECO runs give the same DEF byte for byte was not shown here; the
   release run rebuilds it.
-- The loop's and the new registers' slack with sign-off's parasitics, and the read data's,
-  are given in the release run's record, not here.
+- The slack of the touched paths on sign-off's own inputs came later, from ``make eco-paths``
+  (``4d8705c``) on this run's sign-off folder: at SS the loop through ``sum_q`` +34.3 ps, the
+  65 new registers +46.2 ps, the 419 registers already on the three gated clocks +34.3 ps and
+  the read data +200.7 ps; at FF hold +29.5, +22.2, +24.8 and +31.3 ps. Release 1.1's side of
+  these figures is in the release run's record (r20).

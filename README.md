@@ -10,82 +10,124 @@ hardened once and instantiated eight times on the gateway die.
 ![Release layout](doc/images/routed.png)
 
 The picture is the release 1.1 layout (OpenROAD's `save_image` of the final DEF of run r17,
-which the release run r18 rebuilt byte for byte, reduced). The macros form one row: four sample banks in facing pairs at the west, the state table
+which the release runs r18 and r20 rebuilt byte for byte, reduced). Release 1.2 adds 534 cells
+to it and moves none; [doc/images/eco1.png](doc/images/eco1.png) marks them (`make eco-image`,
+run r19). The macros form one row: four sample banks in facing pairs at the west, the state table
 in the middle and the two codeword memories at the east. Lane 0 lies north of the row and lane 1
 south of it.
 
 ## Targets
 
-Every figure below comes from the release 1.1 run r18, `make release` from a clean checkout of
-`8e411b6`, unless its row names another run. Run r17 at `4ee8212` built the same netlist and DEF
-and gave the same figures. Power, drop and paths through the memories rest on
-the memories' typical-only models, so those figures are estimates. Each power figure is given
-with the requirements' fixed memory power for the drop analysis (24 mW) and without it.
+Every figure below comes from the release 1.2 run r20, `make release` from a clean checkout of
+`9361ed7`, on the ECO database (flow variant `eco1`), unless its row names another run. The
+ECO's first signed-off run r19 at `d07fb19` gave the same layout, timing and power figures on a
+DEF equal to r20's byte for byte. Release 1.1's figures
+(run r18, `8e411b6`) are in its [record](runs/r18_release.rst); the last column gives those
+that the ECO changed. Power, drop and paths through the memories rest on the memories'
+typical-only models, so those figures are estimates. Each power figure is given with the
+requirements' fixed memory power for the drop analysis (24 mW) and without it.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off; release 1.1: >= +25 ps | +30.1 ps WNS, routed and extracted | r18 `8e411b6` |
-| Hold at SS and FF | slack >= 0; release 1.1: >= +10 ps at FF | +11.0 ps at FF, every mode and corner | r18 `8e411b6` |
-| Hold buffers on the memory inputs | release 1.1: at most release 1.0's 359 and 10% | 40 (1,266 in all) | r18 `8e411b6` |
-| Samples a cycle, sustained | >= 2.0 | 2.0 | r18 `8e411b6` |
-| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r18 `8e411b6` |
-| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r18 `8e411b6` |
-| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes | 69,656 standard cells after routing | r18 `8e411b6` |
-| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r18 `8e411b6` |
-| Starting utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.598:1 (outline as frozen) | r18 `8e411b6` |
-| SLVT share | <= 28% of cells | 2.66% | r18 `8e411b6` |
-| Clock gating | throughout | 96.61% of 9,896 registers behind 35 register gates, one level; each of the 7 memories behind its own gate | r18 `8e411b6` |
-| Power on the workload at TT | release 1.1: <= 52 mW | 49.4 mW (25.4 without the fixed 24 mW) | r18 `8e411b6` |
-| Power of an idle period at TT | release 1.1: <= 28 mW | 26.4 mW (2.4 without it) | r18 `8e411b6` |
-| Memories' Liberty power at TT | release 1.1: <= 6 mW on the workload, <= 1.5 mW idle | 4.0 mW and 0.9 mW | r18 `8e411b6` |
-| Scan chains | 32, <= 500 flops each | 32, 183 to 314 flops, each shifts in the final netlist | r18 `8e411b6` |
-| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r18 `8e411b6` |
-| Coverage of lines and branches | >= 90% | 100% of lines, 99.7% of branches, no exclusion | r18 `8e411b6` |
-| Mutants, all and control | >= 85% and >= 70% | 93.3% and 95% by the released bench alone, which binds at a release; 96.7% and 95% with the gate activity check (r15d) | r18 `8e411b6` |
-| Clock insertion, skew | 350 / 420 ps, 80 ps with the memories | 268.2 / 251.0 ps maximum, skew 64.9 ps at SS with the memories | r18 `8e411b6` |
-| Memory clock edge | 227 ps (the memories' limit), 60 ps aim | 32.1 ps at SS, 21.3 at TT, 15.6 at FF, at most | r18 `8e411b6` |
-| Static IR drop | <= 3% a rail | 0.56% VDD, 0.50% VSS at most (FF); 0.53% and 0.47% at TT | r18 `8e411b6` |
-| Hand-off views at a top level | setup and hold met | every corner, hold +52.2 ps at FF | r18 `8e411b6` |
+| Target | Limit | Measured, release 1.2 | Run | Release 1.1, where it differs |
+| --- | --- | --- | --- | --- |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off; release 1.1 and 1.2: >= +25 ps | +30.1 ps WNS, routed and extracted | r20 `9361ed7` | |
+| Hold at SS and FF | slack >= 0; release 1.1 and 1.2: >= +10 ps at FF | +11.0 ps at FF, every mode and corner | r20 `9361ed7` | |
+| Hold buffers on the memory inputs | release 1.1: at most release 1.0's 359 and 10% | 40 (1,283 in all) | r20 `9361ed7` | 1,266 in all |
+| Samples a cycle, sustained | >= 2.0 | 2.0 | r20 `9361ed7` | |
+| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r20 `9361ed7` | |
+| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r20 `9361ed7` | |
+| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes | 70,190 standard cells after routing | r20 `9361ed7` | 69,656 |
+| ECO cells | release 1.2: at most 700 added, none moved | 534 added (65 registers, 452 gates, 17 hold buffers), none moved, removed or resized | r20 `9361ed7` | |
+| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r20 `9361ed7` | |
+| Starting utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.598:1 (outline as frozen) | r18 `8e411b6` | |
+| SLVT share | <= 28% of cells | 2.64% | r20 `9361ed7` | 2.66% |
+| Clock gating | throughout | 96.64% of 9,961 registers behind 35 register gates, one level; each of the 7 memories behind its own gate | r20 `9361ed7` | 96.61% of 9,896 |
+| Power on the workload at TT | release 1.1 and 1.2: <= 52 mW | 49.4 mW (25.4 without the fixed 24 mW) | r20 `9361ed7` | |
+| Power of an idle period at TT | release 1.1 and 1.2: <= 28 mW | 26.4 mW (2.4 without it) | r20 `9361ed7` | |
+| Memories' Liberty power at TT | release 1.1 and 1.2: <= 6 mW on the workload, <= 1.5 mW idle | 4.0 mW and 0.9 mW | r20 `9361ed7` | |
+| Scan chains | 32, <= 500 flops each | 32, 183 to 337 flops, each shifts in the final netlist | r20 `9361ed7` | 183 to 314 |
+| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r20 `9361ed7` | |
+| Coverage of lines and branches | >= 90% | 99.9% of lines, 99.6% of branches of the patched RTL, no exclusion | r20 `9361ed7` | 100%, 99.7% |
+| Mutants, all and control | >= 85% and >= 70% | 93.3% and 95% by the released bench alone, which binds at a release, in the patched RTL (the same draw as release 1.1's, none in the new logic) | r20 `9361ed7` | |
+| Clock insertion, skew | 350 / 420 ps, 80 ps with the memories | 273.3 / 252.3 ps maximum, skew 69.6 ps at SS with the memories | r20 `9361ed7` | 268.2 / 251.0, 64.9 ps |
+| Memory clock edge | 227 ps (the memories' limit), 60 ps aim | 32.1 ps at SS, 21.3 at TT, 15.6 at FF, at most | r20 `9361ed7` | |
+| Static IR drop | <= 3% a rail | 0.56% VDD, 0.50% VSS at most (FF); 0.53% and 0.47% at TT | r20 `9361ed7` | |
+| Hand-off views at a top level | setup and hold met | every corner, hold +52.7 ps at FF | r20 `9361ed7` | +52.2 ps |
 
 The IR drop is the block's own, fed from all its M9 straps, which are its supply pins. The top
 level's drop comes on top of it and has the rest of the 3% budget.
 
-## Release 1.2, in progress
+## Release 1.2
+
+Release 1.2 is commit `9361ed7`. `make release` ran in a fresh clone of it with an empty build
+folder in 204 minutes and passed (run r20, [record](runs/r20_release.rst)). To rebuild it,
+check out `9361ed7` and run `make release` in a clean checkout: it rebuilds release 1.1's
+database, shows its synthesized netlist and final DEF equal to release 1.1's, applies the ECO,
+and signs off both databases. It gave `SIGNOFF PASS` with the release bars for both
+configurations, `snohomish_brd` (release 1.1's database) and `snohomish_brd_eco1` (the ECO
+database), passed the project checks on both (twelve each), gave the power and drop on the
+workload at SS and FF and the power of an idle period at SS, TT and FF on both, and met the
+release's goals in the runs that measure them. The ECO's first signed-off run was r19
+([record](runs/r19_eco.rst)).
 
 Release 1.2 adds one read-only register, `COUNT_CLIPPED` at 0x028, which counts the segments in
-which one or more LLR additions clipped at -31 or +31 ([interface](doc/interface.rst),
-Clipped segments in the [specification](doc/specification.rst)). It is made as a functional ECO
-on release 1.1's routed database, which stays the released design: its RTL, bench, constraints
-and flow scripts are as released, and make rebuilds its database as before.
+which one or more LLR additions clipped at -31 or +31, and bit 8 of `COUNTER_CLEAR`
+([interface](doc/interface.rst), Clipped segments in the [specification](doc/specification.rst)).
+It is made as a functional ECO on release 1.1's routed database, which stays frozen: release
+1.1's RTL, bench, constraints and flow scripts are as released, and make rebuilds its database
+byte for byte (`make release-1-1-check`). The hand-off views come from the ECO database
+([integration notes](doc/integration.rst)).
 
-- `eco/count_clipped.patch` changes the RTL, the model, the bench and the case generator, and adds
-  a unit bench of the status unit. `make eco-tree` applies it to a copy of the checkout under
-  `build/eco/tree`, `make eco-equivalence` synthesizes the copy with the same script and proves
-  that netlist equal to its RTL, and `make eco-unit` runs the unit bench.
+Changed:
+
+- `eco/count_clipped.patch` changes the RTL, the model, the bench and the case generator, and
+  adds a unit bench of the status unit. `make eco-tree` applies it to a copy of the checkout
+  under `build/eco/tree`, `make eco-equivalence` synthesizes the copy with the same script and
+  proves that netlist equal to its RTL, and `make eco-unit` runs the unit bench. The patched
+  bench gains the `clipping` run, which shares its bench entry with `edges`.
 - `make eco` takes release 1.1's final database and runs the ECO stage (`flow/eco_clipped.tcl`,
-  with the edits that `scripts/eco_edits.py` works out), which writes the flow variant `eco1`.
+  with the edits that `scripts/eco_edits.py` works out), which writes the flow variant `eco1`
+  and its GDS in about two minutes on four threads.
 - `signoff/snohomish_brd_eco1.toml` signs off the ECO database against the patched copy, with a
-  `[frozen]` table against release 1.1's final DEF and the release 1.2 goals. `make signoff` and
-  `make release` run both configurations and the project's checks on both databases.
+  `[frozen]` table against release 1.1's final DEF and the release 1.2 goals. `make signoff`
+  and `make release` run both configurations and the project checks on both databases, and CI
+  runs the function checks of both.
 
-The ECO run r19 ([record](runs/r19_eco.rst)) added 534 cells (65 registers, 452 gates and 17 hold
-buffers) and moved, removed or resized none. Sign-off of the ECO database gave setup +30.1 ps at
-SS and hold +11.0 ps at FF, as release 1.1, with the combiner's forward loop at +34.3 ps against
-+76.3 ps before the change. The release run of 1.2 has not been made yet, so release 1.1 stays
-the released design and its figures stand in the table above.
+Closed at the release:
+
+- `COUNT_CLIPPED` counts exactly what the model counts in every bench run, the new `clipping`
+  run among them, with its clear delayed one cycle behind `COUNT_SEGMENTS` (design review
+  finding E1).
+- The ECO added 534 cells, against the goal of 700, and moved, removed or resized none of
+  release 1.1's; ports, pins, pin order, outline, placement and clock tree are release 1.1's
+  but for the listed exceptions (sign-off `frozen`). The LEF's pins equal release 1.1's pin
+  table.
+- Setup +30.1 ps at SS and hold +11.0 ps at FF, as in release 1.1; the combiner's forward loop
+  keeps +34.3 ps at SS (finding E2), and release 1.1's power goals hold on the ECO database.
+- Design review findings E1 to E8, each with what covers it in the
+  [design review](doc/design_review.rst).
 
 Open or weak, with the reason:
 
+- Every item that release 1.1 lists below stays open.
 - The plan put the clip flags behind the combiner's pipeline gate. They hang on the sum gate,
   because the pipeline gate's single clock buffer could not take 48 more sinks (design review
   finding E3), so three gated clocks gain registers, not two.
+- The closed-gate check does not check the 42 clip flags: they are on the sum gate, whose
+  enable is their own load enable, so the check counts them among the 484 registers loaded by
+  their gate itself, as it did the 252 sums in release 1.1. A flag that missed its load would
+  change the count, which the bench compares with the model in every run.
 - The two lanes' results never fall in one cycle at the top level, since the read pipeline holds
   one lane's write a cycle. The counter's add of 2, and its saturation at 0xFFFF, are shown by
   the unit bench alone, which sign-off does not run.
 - Three lost resets of the new logic (the status unit's registered results and delayed clear, and
   the combiner's lane tags) survive a probe outside sign-off's draw, since each register reloads
   zero within any reset that the interface allows. Each has a row in `tb/pending`.
-- The loop through `sum_q` lost 42 ps of its slack to the taps on the adders' sum nets.
+- The loop through `sum_q` lost 42 ps of its slack (+76.3 to +34.3 ps at SS) to the taps on the
+  adders' sum nets, and the skew with the memories rose from 64.9 to 69.6 ps at SS, against
+  80 ps.
+- The first project checks run beside the ECO's sign-off found a changed hash of release 1.1's
+  clock tree stage and redid it; the cause was not found (run r19). The checks beside a sign-off
+  run now take the finished layout as it stands.
 
 ## Release 1.1
 
@@ -230,7 +272,8 @@ on release 1.1 and on the release 1.2 copy side by side, runs the copy's unit be
 synthesizes and checks that the netlist has no SLVT cell, runs the layout flow through detailed
 placement, proves the placed netlist equal to the RTL and the copy's netlist equal to its RTL,
 runs `signoff run --early` on the placed DEF, and checks the placed design against the floorplan,
-scan, slice, supply and SLVT rules. `.ci/run` calls it. It takes about 25 minutes.
+scan, slice, supply and SLVT rules. `.ci/run` calls it. It took 18 minutes on this machine at
+`9361ed7`.
 The project's own checks, and how each was seen to fail, are listed in
 [doc/checks.rst](doc/checks.rst).
 
@@ -244,16 +287,17 @@ off in both modes and runs the project's checks beside it, which write and time 
 views. It then gives the sign-off power and drop on the workload at SS and FF and the power of
 an idle period at SS, TT and FF (`make corner-power`, `make idle-power`, the latter held to the
 release's idle goals), and writes the commit, the run time and every summary line to
-`build/signoff/release.txt`. For release 1.1 it took about two hours on four threads. It now also
-applies the release 1.2 ECO and signs off the ECO database and its power runs the same way, which
-has not been timed in a release run yet.
+`build/signoff/release.txt`. It also applies the release 1.2 ECO and signs off the ECO
+database, its project checks and its power runs the same way. For release 1.2 it took
+204 minutes on four threads (run r20), for release 1.1 about two hours.
 
 Other targets: `make bench` runs the twelve bench runs in the two-state simulator, `make synth`,
 `make place` and `make layout-image` run single stages, and `make cases` regenerates the bench
 cases from the model. `make signoff` rebuilds the layout to GDS, applies the release 1.2 ECO, and
 runs the whole sign-off of each database in turn with the project's checks beside it.
-`make eco-project-checks` runs the project's checks on the ECO database alone, and `make
-eco-image` draws the ECO region with the new cells marked. `make views` writes the hand-off views (GDS,
+`make eco-project-checks` runs the project's checks on the ECO database alone, `make
+eco-image` draws the ECO region with the new cells marked, and `make eco-paths` gives the slack
+of the paths that the ECO touches on the inputs of both sign-off runs. `make views` writes the hand-off views (GDS,
 LEF, a timing model at each corner, netlist, SPEF, SDC and the scan chain table), `make views-top`
 times them at a top level, and `make pin-table` writes the abstract's pin table
 (`doc/pins.rst`) from them. `make clock-gating` counts the registers behind clock gates, `make
