@@ -123,8 +123,11 @@ Open or weak, with the reason:
   the combiner's lane tags) survive a probe outside sign-off's draw, since each register reloads
   zero within any reset that the interface allows. Each has a row in `tb/pending`.
 - The loop through `sum_q` lost 42 ps of its slack (+76.3 to +34.3 ps at SS) to the taps on the
-  adders' sum nets, and the skew with the memories rose from 64.9 to 69.6 ps at SS, against
+  adders' sum nets and the pipeline gate's four more sinks, and the skew with the memories rose from 64.9 to 69.6 ps at SS, against
   80 ps.
+- The ECO database's rows in `runs/signoff.csv` were written by r19's `--record` run, on a DEF
+  equal to r20's byte for byte; the release run compared them (`record`, 21 of 21) and did not
+  write them again.
 - The first project checks run beside the ECO's sign-off found a changed hash of release 1.1's
   clock tree stage and redid it; the cause was not found (run r19). The checks beside a sign-off
   run now take the finished layout as it stands.
