@@ -17,7 +17,7 @@ include tools/eco.mk
 
 .PHONY: ci functions model model-test cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
   signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table eco-image eco-paths \
-  hold-buffers gate-activity
+  hold-buffers gate-activity held-values
 
 # Model-check the codeword-slot ordering, outside CI
 MODEL_SECONDS ?= 300
@@ -105,7 +105,7 @@ functions: eco-tree
 	done; exit $$status
 
 # Everything that CI runs
-ci: model-test cases-check lint functions eco-unit synth check-synth-vt place equivalence eco-equivalence early \
+ci: model-test cases-check lint functions eco-unit held-values synth check-synth-vt place equivalence eco-equivalence early \
   check-place check-supply check-slvt
 	@echo "ci: every step passed"
 
@@ -171,6 +171,18 @@ pin-table: views
 # Check that every gate closes in the idle gaps of the idle_gaps run, in both simulators
 gate-activity:
 	bash tools/gate_activity.sh --both
+
+# Show that nothing reads the sum gate's registers across a closed edge: every bench run with
+# their values scrambled after each closed edge, on release 1.1's RTL (the sums) and on the
+# patched copy (the sums and the clip flags), side by side
+HELD_VALUES_SEEDS ?= 2
+held-values: eco-tree
+	@HELD_VALUES_DIR=build/held_values/base bash tools/held_values.sh --seeds $(HELD_VALUES_SEEDS) . \
+	  > build/held_values_base.log 2>&1 & base=$$!; \
+	HELD_VALUES_DIR=build/held_values/eco1 bash tools/held_values.sh --clip --seeds $(HELD_VALUES_SEEDS) $(ECO_TREE) \
+	  > build/held_values_eco1.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	for run in base eco1; do echo "held-values: $$run"; cat build/held_values_$$run.log; done; exit $$status
 
 # Count the hold buffers of the finished layout, and hold those on the memories' inputs to
 # release 1.0's 359 and 10%

@@ -165,6 +165,21 @@ missing tool, file or report) fails as well.
        in the delay cycle, in both simulators
      - Copies of the status unit that restart from 0, wrap, lack the gate enable, or clear
        without the delay; each failed in both simulators
+   * - ``tb/held_values.sv`` (``make held-values``, in CI)
+     - The registers of the combiner's sum gate, whose gate is their load enable and which the
+       closed-gate check therefore leaves out, are read only in the cycle after the gate opened:
+       after every edge of ``clk`` at which the gate stays closed, their values are replaced with
+       random ones (``sum_q`` on release 1.1's RTL; ``sum_q`` and the 42 clip flags ``clip_q`` on
+       the patched copy), and every bench run must still pass against the model, from seeds 1
+       and 2 (run r21). A run fails when the bench fails, when the gate never opened or never
+       stayed closed, when no replaced value differed, or when a replaced value did not stay
+       until the next edge
+     - An RTL copy whose lane tag ``write_lane_q`` holds its last lane in cycles without a write,
+       so that the held clip flags are ORed again: all 12 runs failed, where the bench alone
+       failed 2 of the 12 (``ordering`` and ``edges``). The control (``--control``), which also
+       replaces lane 0's codeword slot, a segment-gate register that is read while its gate is
+       closed, failed 11 of the 12 runs in the bench (``bypass`` passed). A stub simulator that
+       printed only ``BENCH PASS``, a missing simulator and a seed count of 0 failed the script
    * - ``make release-1-1-check`` (``eco/release_1_1.sha256``)
      - Release 1.2: the rebuilt release 1.1 synthesized netlist and final DEF equal those of
        run r18, byte for byte
