@@ -467,7 +467,10 @@ Where nothing covers a finding, the column says so and names what the fix rests 
        registered in the status unit, on the counter's gate.
      - Run r19 (the first ECO trial, then the loop at +25.2 ps by the flow's
        own timing and +34.3 ps at sign-off), ``make clock-report`` on the ECO
-       database, and sign-off ``clocks`` and ``frozen``.
+       database, and sign-off ``clocks`` and ``frozen``. That the flags are read
+       only in the cycle after the sum gate opened: ``make held-values`` (run
+       r21, after the release), every bench run passing with the flags' held
+       values replaced after each closed edge.
    * - E4
      - The frozen table keeps a clock tree that the change must alter.
      - minor

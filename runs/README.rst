@@ -227,3 +227,14 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - 0 after detailed routing
      - 9,840
      - ``r20_release.rst``
+   * - r21
+     - ``f119eac``
+     - held-value check of the sum gate's registers on release 1.2's RTL (``make
+       held-values``), 24 of 24 runs passed on each of release 1.1's RTL and the patched copy
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r21_held_values.rst``

@@ -114,8 +114,13 @@ Open or weak, with the reason:
   finding E3), so three gated clocks gain registers, not two.
 - The closed-gate check does not check the 42 clip flags: they are on the sum gate, whose
   enable is their own load enable, so the check counts them among the 484 registers loaded by
-  their gate itself, as it did the 252 sums in release 1.1. A flag that missed its load would
-  change the count, which the bench compares with the model in every run.
+  their gate itself, as it did the 252 sums in release 1.1. Since `f119eac`, after the release
+  run, the held-value check (`make held-values`, in CI, run r21) covers the sum gate's 294
+  registers, the clip flags among them: with their held values replaced by random ones after
+  every closed edge, all twelve bench runs still pass against the model, so nothing reads them
+  across a closed edge. It runs on the RTL, and was not part of r20. The 190 registers of the
+  lanes' segment gates, which are read while their gate is closed, stay covered by the bench
+  alone.
 - The two lanes' results never fall in one cycle at the top level, since the read pipeline holds
   one lane's write a cycle. The counter's add of 2, and its saturation at 0xFFFF, are shown by
   the unit bench alone, which sign-off does not run.
@@ -241,7 +246,8 @@ Open or weak, with the reason:
   the fix rests on. The count behind finding 27 does not show its case. Findings 20 and 26 got
   their checks after the release run, and both passed on its build.
 - The closed-gate check (`make gate-hide`) runs four-state from one seeded start with the
-  memories at zero, and does not check the 442 lane segment and sum registers.
+  memories at zero, and does not check the 442 lane segment and sum registers. The held-value check
+  (`make held-values`, run r21, after release 1.2) now covers the 252 sum registers.
 - The Murphi models of the slot ordering are cut down (three segments in flight, two positions,
   no sequence wrap).
 - The block is about 70,000 placed cells against the requirements' estimate of 50,000, because
@@ -275,7 +281,8 @@ on release 1.1 and on the release 1.2 copy side by side, runs the copy's unit be
 synthesizes and checks that the netlist has no SLVT cell, runs the layout flow through detailed
 placement, proves the placed netlist equal to the RTL and the copy's netlist equal to its RTL,
 runs `signoff run --early` on the placed DEF, and checks the placed design against the floorplan,
-scan, slice, supply and SLVT rules. `.ci/run` calls it. It took 18 minutes on this machine at
+scan, slice, supply and SLVT rules. It also runs the held-value check of the sum gate's
+registers on release 1.1 and on the copy. `.ci/run` calls it. It took 18 minutes on this machine at
 `9361ed7`.
 The project's own checks, and how each was seen to fail, are listed in
 [doc/checks.rst](doc/checks.rst).
@@ -306,7 +313,8 @@ times them at a top level, and `make pin-table` writes the abstract's pin table
 (`doc/pins.rst`) from them. `make clock-gating` counts the registers behind clock gates, `make
 gate-hide` runs the bench on the synthesized netlist with a check that no closed gate hides a
 register that should load or a memory gate closed at an access, `make gate-activity` checks
-that every gate but the divider's closes in the idle gaps, `make hold-buffers` counts the hold
+that every gate but the divider's closes in the idle gaps, `make held-values` checks that nothing
+reads the sum gate's registers across a closed edge, `make hold-buffers` counts the hold
 buffers on the memory inputs, `make idle-power` gives the sign-off power of an idle period, and
 `make ir-activity` then `make ir-estimate` give the flow's own supply drop estimate with the
 workload's activity. `make model` model-checks the codeword-slot ordering; it needs rumur (Debian
