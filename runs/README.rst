@@ -238,3 +238,14 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - \-
      - \-
      - ``r21_held_values.rst``
+   * - r22
+     - ``9361ed7``
+     - closed-gate check of release 1.2's synthesized netlist from seeds 1 and 2 (13 of 13 runs
+       passed for each), beside seed 7 of the release run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r22_gate_hide_seeds.rst``

@@ -247,7 +247,9 @@ Open or weak, with the reason:
   their checks after the release run, and both passed on its build.
 - The closed-gate check (`make gate-hide`) runs four-state from one seeded start with the
   memories at zero, and does not check the 442 lane segment and sum registers. The held-value check
-  (`make held-values`, run r21, after release 1.2) now covers the 252 sum registers.
+  (`make held-values`, run r21, after release 1.2) now covers the 252 sum registers, and on
+  release 1.2's netlist the closed-gate check also passed from seeds 1 and 2 (run r22), outside
+  the release run, which uses seed 7 alone.
 - The Murphi models of the slot ordering are cut down (three segments in flight, two positions,
   no sequence wrap).
 - The block is about 70,000 placed cells against the requirements' estimate of 50,000, because
@@ -283,7 +285,7 @@ placement, proves the placed netlist equal to the RTL and the copy's netlist equ
 runs `signoff run --early` on the placed DEF, and checks the placed design against the floorplan,
 scan, slice, supply and SLVT rules. It also runs the held-value check of the sum gate's
 registers on release 1.1 and on the copy. `.ci/run` calls it. It took 18 minutes on this machine at
-`9361ed7`.
+`f119eac`, in a fresh clone with an empty HOME, beside a closed-gate run.
 The project's own checks, and how each was seen to fail, are listed in
 [doc/checks.rst](doc/checks.rst).
 
