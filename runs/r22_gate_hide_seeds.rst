@@ -33,6 +33,7 @@ What it does not change
 
 - Sign-off and the release run still use seed 7 alone; these two seeds are not part of any
   release run.
-- The memories still start at zero and the other registers as the script sets them.
+- The registers start from values drawn from the seed, and the memories and other state from
+  zero, as in the release run.
 - The 484 registers loaded by their own gate stay outside this check; the sum gate's 294 are
   covered by the held-value check (run r21), the lanes' 190 by the bench alone.
