@@ -333,17 +333,30 @@ segment's descriptor to that segment's write-back.
      - SLVERR. Nothing changes.
    * - Either, main domain in reset when the command is taken or before it completes
      - SLVERR. A write that completed inside the block before the reset may
-       already have changed the entry.
+       already have changed the entry. A refused read leaves the data registers
+       as they were.
    * - Host write and a pairing of the same terminal in the same cycle
      - The host write is ordered first and completes with OKAY. The segment
        reads the new entry.
 
+A register read of ``TABLE_DATA_LO`` or ``TABLE_DATA_HI`` while a read command is
+under way returns the old or the new value, and the new one once the command has
+been answered.
+
 Configuration registers
 -----------------------
 
-Registers are 32 bits wide at 4-byte addresses. Unlisted addresses read as zero
-and ignore writes, with OKAY. Write strobes apply to the read-write registers.
-A write to a command register acts only if ``wstrb[0]`` is set.
+Registers are 32 bits wide at 4-byte addresses. Address bits 1:0 are ignored, so
+0x001 reads ``ID`` and a write to 0x006 writes ``CONFIG``. Unlisted addresses read
+as zero and ignore writes, with OKAY. Bits that a register does not list read as
+zero and ignore writes. A write to a read-only register is ignored, with OKAY.
+``COUNTER_CLEAR`` and ``TABLE_COMMAND`` read as zero.
+
+Write strobes apply to the read-write registers. A write to a command register
+acts only if ``wstrb[0]`` is set. ``COUNTER_CLEAR`` then takes all of its bits.
+Write strobes also mask the value of ``TABLE_COMMAND``, where a byte whose strobe
+is low counts as zero. A read taken at the same ``clk_div2`` edge as a write of
+the same register returns the value from before the write.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +382,12 @@ A write to a command register acts only if ``wstrb[0]`` is set.
      - ``STATUS``
      - RO
      -
-     - Bit 0 main domain in reset, bit 1 ingress in step with segments, bits 4:2
-       lane busy (lane 0 in bit 2), bit 8 a codeword draining
+     - Bit 0 main domain in reset. Bit 1 ingress in step with segments (low
+       while beats are dropped). Bits 4:2 lane busy (lane 0 in bit 2), from the
+       first bank read of its segment until its last LLRs have left the lane and
+       its state is written back. Bit 8 a codeword draining, until its last word
+       has been read from the codeword memory, so its last beats can still be
+       queued.
    * - 0x010
      - ``COUNT_SEG_TAG``
      - RO
@@ -490,21 +507,25 @@ Resets
        are discarded, every codeword slot becomes empty, the counters clear and
        host accesses to the state table complete with SLVERR. The state table
        keeps its contents. The configuration registers keep their values, and
-       ``clk_div2`` and ``axil_phase`` keep running. The first beat accepted
-       after release starts a segment.
+       ``clk_div2`` and ``axil_phase`` keep running. A ``COUNTER_CLEAR`` write
+       completes with OKAY. The first beat accepted after release starts a
+       segment.
    * - ``s_axil_aresetn`` alone
      - From the third ``clk`` edge after it is asserted, ``awready``, ``wready``,
        ``arready``, ``bvalid`` and ``rvalid`` are low and the configuration
        registers return to their reset values. An outstanding response is
-       dropped. The main domain runs on.
+       dropped. A table command or ``COUNTER_CLEAR`` whose response is dropped
+       has acted once or not at all. The main domain runs on.
    * - Both
      - As both rows. Assert both at power-up, with ``clk`` running, for at least
        eight ``clk`` cycles.
 
 Each reset is sampled on ``clk`` through its own two-register synchronizer, so
 ``clk`` must run while it is asserted. Hold a reset for at least four ``clk``
-cycles, so that the AXI4-Lite side sees a main reset at a ``clk_div2`` edge. A transfer in the first cycle after a
-reset ends is accepted as in any other cycle.
+cycles, so that the AXI4-Lite side sees a main reset at a ``clk_div2`` edge. As a
+reset starts at the third ``clk`` edge after it is asserted, it ends at the third
+``clk`` edge after it is released. The stream readies can rise at that edge, and
+the AXI4-Lite slave takes transfers from its next ``clk_div2`` edge.
 
 After scan shift the register contents and the memories are arbitrary. Assert
 both resets and load the configuration and the state table again.
@@ -512,8 +533,9 @@ both resets and load the configuration and the state table again.
 Throughput
 ----------
 
-With the decoder pool ready, the block takes two samples every cycle without
-stalling, provided that the traffic makes no segment wait: each terminal's
+With the decoder pool ready, the block takes ``NUM_LANES`` samples every cycle
+(two in the planned build) without stalling, provided that the traffic makes no
+segment wait: each terminal's
 segments are at least three descriptors apart, a codeword slot is reused at least
 three segments after its closing descriptor, and the descriptors are valid and
 arrive before their segments end. Each segment then takes at most 544 cycles from

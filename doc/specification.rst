@@ -677,8 +677,9 @@ as many entries as the limit. The drain gives four beats in six cycles, so
 ``m_axis_cw_tvalid`` is low for one cycle after each word and a codeword of 128
 beats takes 191 cycles; four words gave the same. After a stall of the decoder
 pool, two words resume with four beats back to back where four words gave eight.
-One lane reads in positions 1 and 2 of four and needs three words, so the depth
-follows ``NUM_LANES``.
+One lane reads in positions 1 and 2 of four and needs three words, and a codeword
+of 128 beats then takes 128 or 129 cycles. The depth therefore follows
+``NUM_LANES``.
 
 Ordering models
 ---------------
