@@ -1,4 +1,4 @@
-# Clipped-segment counter on the release 1.1 layout
+# Functional ECO from written netlist edits
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 7_0_start.odb 7_0_start.sdc
@@ -61,7 +61,7 @@ proc eco_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Nets that carry a net's value through release 1.1's buffers
+# Nets that carry a net's value through the start layout's buffers
 set new_set [dict create]
 proc eco_copies {net} {
   global new_set
@@ -129,16 +129,20 @@ proc eco_nearest {nets point} {
   return $best
 }
 
-# Measure the loop and the endpoints of the change
+# Measure the watched paths and the endpoints of the change
+# ECO_WATCH names the register inputs whose slack the change puts at risk.
 proc eco_timing {label} {
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-  set loop [get_pins -quiet {u_combiner.sum_q*/D}]
+  set loop [get_pins -quiet $::env(ECO_WATCH)]
+  if {[llength $loop] == 0} {
+    eco_fail "no pin matches $::env(ECO_WATCH)"
+  }
   set loop_slack 1e9
   foreach pin $loop {
     set loop_slack [expr {min($loop_slack, [get_property $pin slack_max])}]
   }
-  puts [format "ECO %s: slow setup WNS %.1f ps, fast hold WNS %.1f ps; combiner loop (sum_q) setup %.1f ps" \
-    $label [worst_slack -max -scene slow] [worst_slack -min -scene fast] $loop_slack]
+  puts [format "ECO %s: slow setup WNS %.1f ps, fast hold WNS %.1f ps; %s setup %.1f ps" \
+    $label [worst_slack -max -scene slow] [worst_slack -min -scene fast] $::env(ECO_WATCH_NAME) $loop_slack]
   report_checks -path_delay max -scene slow -group_path_count 30 -format end > $::env(REPORTS_DIR)/7_eco_ends_$label.rpt
   report_checks -path_delay min -scene fast -group_path_count 30 -format end >> $::env(REPORTS_DIR)/7_eco_ends_$label.rpt
   report_checks -path_delay max -scene slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
@@ -240,7 +244,7 @@ foreach entry $eco_moves {
 }
 
 # Aim each new cell at its neighbours
-# A cell aims at the release 1.1 cells on its nets, drivers of its inputs and sinks of its
+# A cell aims at the start layout's cells on its nets, drivers of its inputs and sinks of its
 # output, and, where it has none, at the new cells around it. A buffered net such as a reset
 # has copies all over the die, so it sets no aim.
 foreach inst $new_insts {
@@ -515,10 +519,17 @@ detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DI
 eco_timing routed
 
 # Repair the new logic
-# Release 1.1's cells are held as they are, so repair sizes and buffers only what the change
+# The start layout's cells are held as they are, so repair sizes and buffers only what the change
 # added, on the nets that it touched.
+# Repair legalizes the cells it inserts by shifting their neighbours, so ECO_LOCK_HELD also locks
+# the held cells in place while it runs. Release 1.2's ECO ran without it, and its frozen check
+# found no cell moved, so it keeps that setting to rebuild byte for byte.
+set lock_held [expr {[info exists ::env(ECO_LOCK_HELD)] && $::env(ECO_LOCK_HELD)}]
 dict for {inst status} $held {
   $inst setDoNotTouch 1
+  if {$lock_held} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
@@ -588,7 +599,7 @@ close $handle
 puts "ECO: [llength $replaced_fill] fill cells replaced by new cells, the rest put back"
 
 # Fill the gaps that are left
-filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+filler_placement -prefix $::env(ECO_FILL_PREFIX) $::env(FILL_CELLS)
 check_placement -verbose
 
 # Time the result
