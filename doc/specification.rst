@@ -486,10 +486,12 @@ symbol, so that symbol 0 can be placed anywhere in a symbol period.
 Symbol ``k`` is computed in the cycle in which sample ``n_k = min(m + 2, 511)``
 leaves the derotator, with the three samples before it in the tap window.
 Because the rate lies between 1.751 and 2, each sample completes at most one
-symbol, with one exception. A ``tau`` of one sample or more can put the base of
-symbol 255 on sample 511, which also completes symbol 254. Symbol 255 is then
-computed in the next cycle from the window alone, and ``n_255 = 512``. The window
-is filled with ``y[0]`` at the first sample of a segment.
+symbol, with one exception. A ``tau`` of one sample or more can make symbol 255
+complete on sample 511 with symbol 254, with its base on sample 510 or 511.
+Symbol 255 is then computed in the next cycle from the window alone, and
+``n_255 = 512``. No other two symbols share a sample, because symbol 253's base
+is at most 507 and symbol 254's at most 509. The window is filled with ``y[0]``
+at the first sample of a segment.
 
 Pilot phase
 ~~~~~~~~~~~
@@ -848,7 +850,8 @@ Timing of one segment
 ---------------------
 
 The cycle table counts from ``s``, the cycle of the segment's first bank read.
-``n_k`` is the sample that completes symbol ``k`` (512 for a symbol 255 based on sample 511).
+``n_k`` is the sample that completes symbol ``k`` (512 for a symbol 255 that
+completes on sample 511 with symbol 254).
 
 .. list-table::
    :header-rows: 1

@@ -103,9 +103,11 @@ class Channel:
 # and its LLRs reach the codeword write at least 12 cycles later.
 def segment_floor(entry):
     fields = model.entry_fields(entry)
-    base = (fields["tau"] + (model.SYMBOLS - 1) * (2048 - fields["rate"])) >> 10
-    # A base on the last sample completes its symbol one cycle after that sample
-    completing = model.SAMPLES if base == model.SAMPLES - 1 else min(base + 2, model.SAMPLES - 1)
+    step = 2048 - fields["rate"]
+    last = fields["tau"] + (model.SYMBOLS - 1) * step
+    base, before = last >> 10, (last - step) >> 10
+    # Symbol 255 completes one cycle after sample 511 when symbol 254 completes on that sample too
+    completing = model.SAMPLES if before + 2 >= model.SAMPLES - 1 else min(base + 2, model.SAMPLES - 1)
     return completing + 22
 
 
