@@ -17,7 +17,7 @@ include tools/eco.mk
 
 .PHONY: ci functions model model-test cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
   signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table eco-image eco-paths \
-  hold-buffers gate-activity held-values
+  hold-buffers gate-activity held-values symbol-255
 
 # Model-check the codeword-slot ordering, outside CI
 MODEL_SECONDS ?= 300
@@ -91,22 +91,22 @@ check-slvt: place
 check-synth-vt: synth
 	python3 scripts/check_synth_vt.py $(addprefix --macro ,$(MACRO_NAMES)) $(SYNTH_NETLIST)
 
-# Sign off the function of release 1.1 and of the ECO's patched copy side by side
+# Sign off the function of release 1.1 and of the second ECO's patched copy side by side
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-functions: eco-tree
+functions: eco2-tree
 	@mkdir -p $(SIGNOFF_OUT)
 	@signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function \
 	  > $(SIGNOFF_OUT)/function.log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function_eco1 \
-	  > $(SIGNOFF_OUT)/function_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(ECO2_CONFIG) --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function_eco2 \
+	  > $(SIGNOFF_OUT)/function_eco2.log 2>&1 & eco=$$!; \
 	status=0; wait $$base || status=1; wait $$eco || status=1; \
-	for run in function function_eco1; do \
+	for run in function function_eco2; do \
 	  echo "functions: $$run"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note)' $(SIGNOFF_OUT)/$$run.log; \
 	done; exit $$status
 
 # Everything that CI runs
-ci: model-test cases-check lint functions eco-unit held-values synth check-synth-vt place equivalence eco-equivalence early \
-  check-place check-supply check-slvt
+ci: model-test cases-check lint functions eco-unit held-values symbol-255 synth check-synth-vt place equivalence \
+  eco-equivalence eco2-equivalence early check-place check-supply check-slvt
 	@echo "ci: every step passed"
 
 # Finished layout
@@ -174,15 +174,20 @@ gate-activity:
 
 # Show that nothing reads the sum gate's registers across a closed edge: every bench run with
 # their values scrambled after each closed edge, on release 1.1's RTL (the sums) and on the
-# patched copy (the sums and the clip flags), side by side
+# copy with both patches (the sums and the clip flags), side by side
 HELD_VALUES_SEEDS ?= 2
-held-values: eco-tree
+held-values: eco2-tree
 	@HELD_VALUES_DIR=build/held_values/base bash tools/held_values.sh --seeds $(HELD_VALUES_SEEDS) . \
 	  > build/held_values_base.log 2>&1 & base=$$!; \
-	HELD_VALUES_DIR=build/held_values/eco1 bash tools/held_values.sh --clip --seeds $(HELD_VALUES_SEEDS) $(ECO_TREE) \
-	  > build/held_values_eco1.log 2>&1 & eco=$$!; \
+	HELD_VALUES_DIR=build/held_values/eco2 bash tools/held_values.sh --clip --seeds $(HELD_VALUES_SEEDS) $(ECO2_TREE) \
+	  > build/held_values_eco2.log 2>&1 & eco=$$!; \
 	status=0; wait $$base || status=1; wait $$eco || status=1; \
-	for run in base eco1; do echo "held-values: $$run"; cat build/held_values_$$run.log; done; exit $$status
+	for run in base eco2; do echo "held-values: $$run"; cat build/held_values_$$run.log; done; exit $$status
+
+# Run the cases in which symbols 254 and 255 complete on sample 511, on the copy with both patches,
+# in both simulators
+symbol-255: eco2-tree
+	bash tools/symbol_255.sh $(ECO2_TREE)
 
 # Count the hold buffers of the finished layout, and hold those on the memories' inputs to
 # release 1.0's 359 and 10%
@@ -218,23 +223,21 @@ project-checks: final
 	  "hold_buffers=$(MAKE) --no-print-directory $(CHECK_MAKE_FLAGS) hold-buffers" \
 	  "gate_activity=$(GATE_ACTIVITY_CHECK)"
 
-# Rebuild to GDS, apply the ECO and sign off both in full, both modes, with the project's checks
-# beside each; the two sign-off runs take turns, since each needs most of the memory
+# Rebuild release 1.1 and release 1.2's ECO, check both against their released hashes, apply the
+# second ECO and sign it off in full, both modes, with the project's checks beside it
 SIGNOFF_FLAGS ?=
-signoff: synth final eco
+signoff: synth final eco eco2
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	$(MAKE) --no-print-directory release-1-1-check || status=1; \
-	echo "signoff: release 1.1 sign-off run $(SIGNOFF_FLAGS) in the background, log $(SIGNOFF_OUT)/full.log"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & pid=$$!; \
-	$(MAKE) --no-print-directory $(FROZEN_FLOW) project-checks CHECK_MAKE_FLAGS='$(FROZEN_FLOW)' || status=1; \
+	$(MAKE) --no-print-directory release-1-2-check || status=1; \
+	echo "signoff: second ECO sign-off run $(SIGNOFF_FLAGS) in the background, log $(SIGNOFF_OUT)/full_eco2.log"; \
+	signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full_eco2 > $(SIGNOFF_OUT)/full_eco2.log 2>&1 & pid=$$!; \
+	$(MAKE) --no-print-directory eco2-project-checks-frozen || status=1; \
+	$(MAKE) --no-print-directory symbol-255 > $(SIGNOFF_OUT)/symbol_255.log 2>&1 || status=1; \
+	tail -n 5 $(SIGNOFF_OUT)/symbol_255.log; \
 	wait $$pid || status=1; \
-	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log; \
-	echo "signoff: ECO sign-off run $(SIGNOFF_FLAGS) in the background, log $(SIGNOFF_OUT)/full_eco1.log"; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full_eco1 > $(SIGNOFF_OUT)/full_eco1.log 2>&1 & pid=$$!; \
-	$(MAKE) --no-print-directory eco-project-checks-frozen || status=1; \
-	wait $$pid || status=1; \
-	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full_eco1.log; \
+	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full_eco2.log; \
 	exit $$status
 
 # Power of an idle period on the finished layout, held to its goals; the bench, placement and
@@ -246,7 +249,7 @@ idle-power: final
 
 # Power and static drop on the workload, and the power of an idle period, at the slow and fast
 # corners, side by side; sign-off's own run gives the workload at TT and idle-power the idle period.
-# POWER_SUFFIX=_eco1 takes the ECO database's configurations.
+# POWER_SUFFIX=_eco2 takes the second ECO's configurations.
 CORNER_POWER_RUNS := power_ss power_ff idle_power_ss idle_power_ff
 POWER_SUFFIX ?=
 corner-power: final
@@ -262,9 +265,9 @@ corner-power: final
 	    { echo "corner-power: $$run did not pass, see $(SIGNOFF_OUT)/$$run.log"; status=1; }; \
 	done; exit $$status
 
-# Release run from a clean checkout: the sign-off of release 1.1 and of the ECO with the release
-# bars and the project's checks, then the power at the other corners and of an idle period on
-# both databases, with the commit and the run time
+# Release run from a clean checkout: the sign-off of the second ECO with the release bars and the
+# project's checks, then its power at the other corners and of an idle period, with the commit and
+# the run time
 RELEASE_RECORD := $(SIGNOFF_OUT)/release.txt
 release:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
@@ -272,21 +275,16 @@ release:
 	@start=$$(date +%s); \
 	{ echo "release: commit $$(git rev-parse HEAD)"; echo "release: started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; } > $(RELEASE_RECORD); \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release; status=$$?; \
-	for suffix in "" _eco1; do \
-	  checks=$(IDLE_CHECKS); test -z "$$suffix" || checks=$$checks,frozen; \
-	  signoff run signoff/idle_power$$suffix.toml --only $$checks -j 3 --out $(SIGNOFF_OUT)/idle$$suffix \
-	    > $(SIGNOFF_OUT)/idle$$suffix.log 2>&1 & idle=$$!; \
-	  $(MAKE) --no-print-directory $(FROZEN_FLOW) corner-power POWER_SUFFIX=$$suffix || status=1; \
-	  wait $$idle || status=1; \
-	done; \
+	signoff run signoff/idle_power_eco2.toml --only $(IDLE_CHECKS),frozen -j 3 --out $(SIGNOFF_OUT)/idle_eco2 \
+	  > $(SIGNOFF_OUT)/idle_eco2.log 2>&1 & idle=$$!; \
+	$(MAKE) --no-print-directory $(FROZEN_FLOW) corner-power POWER_SUFFIX=_eco2 || status=1; \
+	wait $$idle || status=1; \
 	end=$$(date +%s); \
 	{ echo "release: ended $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), $$(( (end - start) / 60 )) min $$(( (end - start) % 60 )) s"; \
-	  for suffix in "" _eco1; do \
-	    echo "release: sign-off$$suffix"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full$$suffix.log; \
-	  done; \
-	  echo "release: project checks"; cat $(FINAL_CHECKS)/summary.txt; \
-	  echo "release: project checks on the ECO database"; cat $(ECO_CHECKS)/summary.txt; \
-	  for run in $(CORNER_POWER_RUNS) idle $(addsuffix _eco1,$(CORNER_POWER_RUNS) idle); do \
+	  echo "release: sign-off_eco2"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full_eco2.log; \
+	  echo "release: project checks on the second ECO's database"; cat $(ECO2_CHECKS)/summary.txt; \
+	  echo "release: symbol 255 cases"; tail -n 5 $(SIGNOFF_OUT)/symbol_255.log; \
+	  for run in $(addsuffix _eco2,$(CORNER_POWER_RUNS) idle); do \
 	    echo "release: $$run"; grep -E '^(PASS|FAIL|N/A|figures)' $(SIGNOFF_OUT)/$$run.log; done; \
 	  test $$status -eq 0 && echo "release: PASS" || echo "release: FAIL"; } >> $(RELEASE_RECORD); \
 	cat $(RELEASE_RECORD); exit $$status
