@@ -16,7 +16,7 @@ include tools/pnr.mk
 include tools/eco.mk
 
 .PHONY: ci functions model model-test cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
-  signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table eco-image eco-paths \
+  signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table eco-image eco2-image eco-paths \
   hold-buffers gate-activity held-values symbol-255
 
 # Model-check the codeword-slot ordering, outside CI
@@ -125,6 +125,14 @@ eco-image: final eco
 	  > $(FLOW_DIR)/eco_image.log 2>&1 || { tail -n 5 $(FLOW_DIR)/eco_image.log; exit 1; }
 	@grep "^eco_image:" $(FLOW_DIR)/eco_image.log
 	@grep -q "^eco_image: wrote" $(FLOW_DIR)/eco_image.log || { echo "eco-image: no picture written"; exit 1; }
+
+# Draw the second ECO's region with its new cells marked
+eco2-image: eco2
+	ECO_IMAGE_LEFS="$(ASAP7_LEFS)" ECO_IMAGE_DEF=$(ECO2_FINAL).def ECO_IMAGE_BASE_DEF=$(ECO_FINAL).def ECO_IMAGE_OUT=$(FLOW_DIR)/eco2.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -threads 4 scripts/eco_image.tcl \
+	  > $(FLOW_DIR)/eco2_image.log 2>&1 || { tail -n 5 $(FLOW_DIR)/eco2_image.log; exit 1; }
+	@grep "^eco_image:" $(FLOW_DIR)/eco2_image.log
+	@grep -q "^eco_image: wrote" $(FLOW_DIR)/eco2_image.log || { echo "eco2-image: no picture written"; exit 1; }
 
 # Slack of the paths that the ECO touches, before and after: the loop, the new registers, the
 # registers already on the gated clocks that gain registers, and the read data, at SS and FF, on
