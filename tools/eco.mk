@@ -195,14 +195,17 @@ eco2-edits: eco2-synth eco
 	$(MAKE) --no-print-directory $(ECO2_RESULTS)/7_0_edits.tcl
 
 # Apply the edits to a copy of release 1.2's database, route and repair
-# The tap selects have less slack than release 1.2's change had, so repair aims higher.
+# The change adds no short path, and hold repair with a margin pads release 1.2's own endpoints
+# (scan inputs among them, whose longer wires then broke the slew limit), so its margin lies just
+# below zero, which leaves them as they were signed off.
 ECO2_SETUP_MARGIN ?= 20
+ECO2_HOLD_MARGIN ?= -0.1
 ECO2_INPUTS := $(ECO2_RESULTS)/7_0_edits.tcl $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/timing_modes.tcl \
   $(ECO_STAMPS)/eco.hash
 $(ECO2_STAMPS)/eco.hash: eco-force
 	@mkdir -p $(ECO2_STAMPS)
 	@for input in $(ECO2_INPUTS); do test -f $$input || { echo "Missing input $$input"; exit 1; }; done
-	@{ echo "$(LAYPNR) $(FLOW_HOME) $(ECO2_SETUP_MARGIN) $(ECO_HOLD_MARGIN)"; sha256sum $(ECO2_INPUTS); } | sha256sum > $@.new
+	@{ echo "$(LAYPNR) $(FLOW_HOME) $(ECO2_SETUP_MARGIN) $(ECO2_HOLD_MARGIN)"; sha256sum $(ECO2_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of the second ECO changed"; fi
 
 $(ECO2_STAMPS)/eco.done: $(ECO2_STAMPS)/eco.hash
@@ -213,7 +216,7 @@ $(ECO2_STAMPS)/eco.done: $(ECO2_STAMPS)/eco.hash
 	cp $(ECO_RESULTS)/scan_chains.txt $(ECO2_RESULTS)/7_0_scan_chains.txt
 	cp $(ECO_RESULTS)/2_floorplan.def $(ECO_RESULTS)/lane_slices.txt $(ECO2_RESULTS)/
 	ECO_EDITS=$(ECO2_RESULTS)/7_0_edits.tcl ECO_CHAINS_IN=$(ECO2_RESULTS)/7_0_scan_chains.txt \
-	  ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
 	  ECO_WATCH='g_lane*.u_lane.u_farrow.taps_*/D g_lane*.u_lane.u_farrow.clamp_q*/D g_lane*.u_lane.u_farrow.target_q*/D' \
 	  ECO_WATCH_NAME='interpolator taps, clamp and target' ECO_FILL_PREFIX=ECO2_FILL_ ECO_LOCK_HELD=1 \
 	  $(ECO2_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco \
