@@ -249,3 +249,15 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - \-
      - \-
      - ``r22_gate_hide_seeds.rst``
+   * - r23
+     - ``95ca0c8`` to ``8af484d``
+     - ECO of the release 1.3 symbol 255 mend on release 1.2's database (``make eco2``), six
+       trials and three sign-off trials, then the database's sign-off at ``8af484d`` (SIGNOFF
+       PASS), with its project checks and the symbol 255 cases
+     - +30.1 (extracted)
+     - 0
+     - +11.0 at FF
+     - none
+     - 0 after detailed routing
+     - 9,845
+     - ``r23_eco2.rst``
