@@ -134,11 +134,12 @@ eco2-image: eco2
 	@grep "^eco_image:" $(FLOW_DIR)/eco2_image.log
 	@grep -q "^eco_image: wrote" $(FLOW_DIR)/eco2_image.log || { echo "eco2-image: no picture written"; exit 1; }
 
-# Slack of the paths that the ECO touches, before and after: the loop, the new registers, the
-# registers already on the gated clocks that gain registers, and the read data, at SS and FF, on
-# the inputs of the two sign-off runs that make signoff leaves in $(SIGNOFF_OUT)
+# Slack of the paths that the ECOs touch: release 1.2's loop, new registers, registers already on
+# the gated clocks that gain registers and read data, and release 1.3's interpolator taps, modes
+# and targets, at SS and FF, on the inputs of the sign-off runs in $(SIGNOFF_OUT) that
+# ECO_PATHS_RUNS names (make signoff leaves full_eco2)
 ECO_PATHS_OUT := $(SIGNOFF_OUT)/eco_paths
-ECO_PATHS_RUNS ?= full full_eco1
+ECO_PATHS_RUNS ?= full_eco2
 eco-paths:
 	@mkdir -p $(ECO_PATHS_OUT)
 	@for run in $(ECO_PATHS_RUNS); do for corner in SS FF; do \

@@ -1,4 +1,4 @@
-# Slack of the paths that the release 1.2 ECO touches, on the inputs of a sign-off run
+# Slack of the paths that the release ECOs touch, on the inputs of a sign-off run
 #
 # Reads the libraries, layout and parasitics that a sign-off run's timing step read at one
 # corner (from that step's own script in the run's folder), the project's func.sdc, and gives
@@ -8,6 +8,7 @@
 #   new         the registers that the change adds (none in release 1.1)
 #   gated_old   the registers that were already on the three gated clocks that gain registers
 #   read_data   the register read data, u_registers.rdata_q, which the new word 0x00A joins
+#   interpolator  the interpolators' taps, clamp modes and targets, whose inputs release 1.3 changes
 # It stops with an error when a file or a group is missing, and prints one line a group:
 #   eco_paths: CORNER GROUP ENDPOINTS SETUP_PS HOLD_PS
 
@@ -133,8 +134,10 @@ foreach inst [$block getInsts] {
   }
 }
 dict set groups read_data [get_pins -quiet {u_registers.rdata_q*/D}]
+dict set groups interpolator [get_pins -quiet {g_lane*.u_lane.u_farrow.taps_*/D g_lane*.u_lane.u_farrow.clamp_q*/D
+  g_lane*.u_lane.u_farrow.target_q*/D}]
 if {[llength [dict get $groups loop]] == 0 || [llength [dict get $groups gated_old]] == 0 ||
-    [llength [dict get $groups read_data]] == 0} {
+    [llength [dict get $groups read_data]] == 0 || [llength [dict get $groups interpolator]] == 0} {
   eco_paths_fail "an endpoint group is empty"
 }
 
@@ -150,7 +153,7 @@ proc eco_paths_worst {objects kind} {
 }
 
 puts [format "eco_paths: %s all - %.1f %.1f" $corner [worst_slack -max] [worst_slack -min]]
-foreach group {loop new gated_old read_data} {
+foreach group {loop new gated_old read_data interpolator} {
   set objects [dict get $groups $group]
   set count [llength $objects]
   if {$count == 0} {
@@ -168,5 +171,7 @@ if {[info exists ::env(ECO_PATHS_REPORT)]} {
     report_checks -path_delay max -to [dict get $groups new] -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 >> $::env(ECO_PATHS_REPORT)
   }
+  report_checks -path_delay max -to [dict get $groups interpolator] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $::env(ECO_PATHS_REPORT)
 }
 puts "eco_paths: PASS"
