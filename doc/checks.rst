@@ -138,7 +138,7 @@ missing tool, file or report) fails as well.
        sum on 2,048 random register states; every field's taps, every copied register and every
        clock gate are found, or the script stops
      - A flag built with a wrong test for the sum -32 (run r19, field 0)
-   * - ``flow/eco_clipped.tcl`` (``make eco``)
+   * - ``flow/eco.tcl`` (``make eco``, ``make eco2``)
      - Release 1.2: every chain of the table is walked from its scan input with the table's
        length, every new register finds a chain flop on its clock leaf, no chain passes 500
        flops, and every new cell has a neighbour to aim at
@@ -195,5 +195,33 @@ missing tool, file or report) fails as well.
        registers already on the three gated clocks that gain registers, and the read data, on
        the libraries, layout and parasitics that each sign-off run timed; it fails when a
        sign-off run's timing script, one of its inputs or an endpoint group is missing. Its
-       whole-design figures equal sign-off's (+30.1 ps at SS and +11.0 ps at FF, run r19)
+       whole-design figures equal sign-off's (+30.1 ps at SS and +11.0 ps at FF, run r19).
+       Release 1.3 adds the interpolators' taps, clamp modes and targets (run r23)
      - A sign-off folder without a timing step (run r19)
+   * - ``scripts/eco_symbol_255_edits.py`` (``make eco2``)
+     - Release 1.3: every changed tap select of each lane has one of the four expected truth
+       tables over the clamp codes, and every register input and clock gate enable of the edited
+       release 1.2 netlist equals the mended copy's netlist on 4,096 register states, a third of
+       them in mode 3's conditions (target 510, next base 510). Inputs that a memory feeds are
+       left out, since the memories connect as buses. The unedited netlist must differ
+     - Edits whose new tap a and b selects had the two gates swapped: 212 register inputs
+       differed (taps_b and taps_a of lane 0 first). The unedited netlist differs in 285
+   * - ``tests/gen_symbol_255_cases.py`` and ``tools/symbol_255.sh`` (``make symbol-255``, in CI)
+     - Release 1.3: the ten timing phases and rates that put symbol 254 on base 509 and symbol
+       255 on base 510, each alone (``alone``) and in a full-rate stream with the lane's next
+       segment 512 cycles behind (``behind``), run as the bench's ``edges`` run against the
+       model in Verilator and Poppy: every codeword bit exact, the counters, the 544-cycle
+       limit and the 534-cycle floor. The generator fails unless it finds exactly the ten pairs,
+       and draws each segment's last three samples until symbol 255's LLRs differ under the taps
+       of a base of 511 and of 509
+     - Release 1.2's copy: all four runs failed at the first pair's symbol 255 word (run r23).
+       A copy mended with mode 2's taps failed all four. A copy whose bench takes no
+       ``CASE_ROOT``, a missing case folder, and a missing simulator failed the script
+   * - ``make release-1-2-check`` (``eco/release_1_2.sha256``)
+     - Release 1.3: the rebuilt release 1.2 ECO DEF and netlist equal those of runs r19 and r20,
+       byte for byte
+     - A copy of the hash file with one hash altered (run r23)
+   * - ``make eco2-image`` (``scripts/eco_image.tcl``)
+     - Release 1.3: as ``make eco-image``, with release 1.2's final DEF as the base
+     - Release 1.2's final DEF given as both databases: no new cell, no picture written, which
+       the target's check of the written picture fails (run r23)

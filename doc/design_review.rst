@@ -275,13 +275,15 @@ Where nothing covers a finding, the column says so and names what the fix rests 
        first symbol lies 1.5 samples in is sampled between symbols whatever the
        phase.
      - serious
-     - ``tau`` covers [0, 2) samples. Symbol 255 can then have its base on the
-       last sample, where symbol 254 ends too, so it is computed one cycle later
-       from the tap window. The window works one sample ahead of before, which
-       keeps the 544-cycle bound. The timing is not tracked across segments, so
-       ``tau`` never wraps.
+     - ``tau`` covers [0, 2) samples. Symbol 255 can then complete on the last
+       sample with symbol 254, from a base of 510 or 511, so it is computed one
+       cycle later from the tap window. The window works one sample ahead of
+       before, which keeps the 544-cycle bound. The timing is not tracked across
+       segments, so ``tau`` never wraps.
      - model self-test (a burst at 1.5 samples), ``edges`` (``tau`` 1024, 1536
-       and 2047), ``host`` (latency floor with ``tau`` 2047), ``random``
+       and 2047), ``host`` (latency floor with ``tau`` 2047), ``random``, and
+       ``make symbol-255`` (the ten timing phases and rates with a base of 510,
+       each alone and with the lane's next segment behind, run r23)
    * - 32
      - The slot hold begins when a codeword's last-flag segment issues, so the
        next codeword's first segment can start in a free lane while that segment
