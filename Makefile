@@ -15,7 +15,7 @@ include tools/pnr.mk
 -include tools/route.mk
 include tools/eco.mk
 
-.PHONY: ci functions model model-test cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
+.PHONY: ci functions model model-test shared-samples cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
   signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table eco-image eco2-image eco-paths \
   hold-buffers gate-activity held-values symbol-255
 
@@ -42,6 +42,10 @@ model:
 # Check the reference model
 model-test:
 	python3 model/test_brd_model.py
+
+# Check that only symbols 254 and 255 can complete on one sample, for every tau and rate
+shared-samples:
+	python3 tests/check_shared_samples.py
 
 # Regenerate the bench cases from the model
 cases:
@@ -105,7 +109,7 @@ functions: eco2-tree
 	done; exit $$status
 
 # Everything that CI runs
-ci: model-test cases-check lint functions eco-unit held-values symbol-255 synth check-synth-vt place equivalence \
+ci: model-test shared-samples cases-check lint functions eco-unit held-values symbol-255 synth check-synth-vt place equivalence \
   eco-equivalence eco2-equivalence early check-place check-supply check-slvt
 	@echo "ci: every step passed"
 

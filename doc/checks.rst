@@ -217,6 +217,11 @@ missing tool, file or report) fails as well.
      - Release 1.2's copy: all four runs failed at the first pair's symbol 255 word (run r23).
        A copy mended with mode 2's taps failed all four. A copy whose bench takes no
        ``CASE_ROOT``, a missing case folder, and a missing simulator failed the script
+   * - ``tests/check_shared_samples.py`` (``make shared-samples``, in CI)
+     - Release 1.3: for every ``tau`` and ``rate``, only symbols 254 and 255 complete on one
+       sample, with symbol 255 on base 510 (exactly ten pairs) or 511 (2,570 pairs), as the
+       specification's Interpolator section says
+     - Rates up to 1,100, past the state table's 255: symbols 0 and 1 share a sample
    * - ``make release-1-2-check`` (``eco/release_1_2.sha256``)
      - Release 1.3: the rebuilt release 1.2 ECO DEF and netlist equal those of runs r19 and r20,
        byte for byte
