@@ -261,3 +261,15 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - 0 after detailed routing
      - 9,845
      - ``r23_eco2.rst``
+   * - r24
+     - ``b3ee66e``
+     - release 1.3: ``make release`` from a clean checkout, releases 1.1 and 1.2 rebuilt and
+       checked by hash, the second ECO applied and signed off with the release bars; figures
+       of the second ECO's database
+     - +30.1 (extracted)
+     - 0
+     - +11.0 at FF
+     - none
+     - 0 after detailed routing
+     - 9,845
+     - ``r24_release.rst``
