@@ -5,8 +5,9 @@ Snohomish-BRD is one hardened block that you place eight times on the gateway di
 instance on each channelizer output, with every instance's codeword stream going to the shared
 decoder pool. These notes give what the top level needs to place the eight instances, time and
 power them, and close the die around them. The block's behaviour at its ports is in the
-interface document. Figures come from run r17 unless a row says otherwise. The release 1.1 run r18 rebuilt the
-same netlist and DEF at the release commit, ``8e411b6``, and gave the same figures.
+interface document. Figures come from the release 1.3 run r24 on the database whose views are
+handed off, that of the second ECO (flow variant ``eco2``), at ``b3ee66e``, unless a row says
+otherwise.
 
 Outline and pins
 ----------------
@@ -39,17 +40,24 @@ Views
 ``make views`` writes the hand-off views of the routed block to ``build/flow/views``. The release
 views come from the release layout, at the commit named in the README's release section.
 
-From release 1.2 the views come from the ECO database, flow variant ``eco1``, which adds
-``COUNT_CLIPPED`` (register 0x028 and ``COUNTER_CLEAR`` bit 8, in the interface document) to
-release 1.1's layout without moving a cell or a pin. ``make eco-project-checks`` writes them to
-``build/flow/views_eco1`` and checks the abstract's pins against the pin table, which release 1.2
-keeps. Their outline, pins, supply straps and clock pins are release 1.1's, so nothing at the top
-level changes but the timing models and the netlist. The release 1.2 views are those of the
-release run r20 at ``9361ed7``. ``COUNT_CLIPPED`` is read-only, 16 bits and saturating; it
-counts the segments in which one or more LLR additions clipped, one cycle after
-``COUNT_SEGMENTS`` counts them, and bit 8 of ``COUNTER_CLEAR`` clears it. ``rst_n`` clears it
-and ``s_axil_aresetn`` alone leaves it. Host software that read 0x028 as reserved in release
-1.1 read zero there; from release 1.2 the word holds the count.
+From release 1.3 the views come from the second ECO's database, flow variant ``eco2``. Release
+1.2's ECO added ``COUNT_CLIPPED`` (register 0x028 and ``COUNTER_CLEAR`` bit 8, in the interface
+document) to release 1.1's layout, with 65 registers on three gated clocks and in 16 of the scan
+chains. Release 1.3's ECO adds 47 gates and buffers to the two interpolators, so that symbol 255
+is computed when it completes on sample 511 with symbol 254 from a base of 510 (the Interpolator
+section of the specification). It adds no register and changes no clock net or scan chain.
+``make eco2-project-checks`` writes the views to ``build/flow/views_eco2`` and checks the
+abstract's pins against the pin table. Neither ECO moves a cell or a pin, so the outline, pins,
+supply straps and clock pins are release 1.1's. Against release 1.2's views, release 1.3 changes
+the netlist, the timing models, the parasitics and the GDS. Against release 1.1's, the scan chain
+table, the clock tree's sinks and insertion delays, and the power figures change as well, and the
+figures below are those of release 1.3. The release 1.3 views are those of the release run r24
+at ``b3ee66e``.
+``COUNT_CLIPPED`` is read-only, 16 bits and saturating. It counts the segments in which one or
+more LLR additions clipped, one cycle after ``COUNT_SEGMENTS`` counts them, and bit 8 of
+``COUNTER_CLEAR`` clears it. ``rst_n`` clears it and ``s_axil_aresetn`` alone leaves it. Host
+software that read 0x028 as reserved in release 1.1 read zero there. From release 1.2 the word
+holds the count.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +104,7 @@ The views leave out the following, so the figures that rest on them are estimate
   the parasitics and ``shift.sdc``.
 - The models carry no power, noise or supply drop figures. Power is given below.
 - Hold at the top level, timed flat with the block's netlist, can read 4 to 6 ps worse than
-  the block alone. The block's own hold margin at FF is +10.7 ps.
+  the block alone. The block's own hold margin at FF is +11.0 ps.
 
 Lane slices
 -----------
@@ -133,7 +141,7 @@ runs from it: ``clk_div2`` is made inside the block by a clock gate that opens o
 ``clk`` cycle, and there is no other clock. The block's tree has its root at the ``clk`` pin, so
 balance the top level's tree to the block's insertion delay below.
 
-.. list-table:: Insertion delay from the ``clk`` pin (routed and extracted, run r17)
+.. list-table:: Insertion delay from the ``clk`` pin (routed and extracted, run r24)
    :header-rows: 1
 
    * - Corner
@@ -143,23 +151,23 @@ balance the top level's tree to the block's insertion delay below.
      - Memories
      - Skew with the memories
    * - SS
-     - 256.5 ps
-     - 268.2 ps
-     - 251.0 ps
-     - 203.2 to 213.2 ps
-     - 64.9 ps
+     - 257.3 ps
+     - 273.3 ps
+     - 252.3 ps
+     - 203.8 to 213.6 ps
+     - 69.6 ps
    * - TT
-     - 187.2 ps
-     - 196.5 ps
-     - 182.2 ps
-     - 148.8 to 153.2 ps
-     - 47.7 ps
+     - 187.8 ps
+     - 200.5 ps
+     - 183.1 ps
+     - 149.2 to 153.5 ps
+     - 51.3 ps
    * - FF
-     - 149.7 ps
-     - 157.7 ps
-     - 145.5 ps
-     - 118.6 to 121.3 ps
-     - 39.2 ps
+     - 150.1 ps
+     - 160.5 ps
+     - 146.0 ps
+     - 118.8 to 121.6 ps
+     - 41.7 ps
 
 The memories are clocked through their own gates at least 20 ps ahead of the registers that
 write them, so they arrive earliest, and most of the skew is between them and the registers.
@@ -209,7 +217,7 @@ typical-only model, so their Liberty power is the same at every corner and is an
 memory's clock is gated on its chip enable, so the memories take their clock power only when
 they are accessed. Budget 449 mW for the eight instances at FF, the worst corner.
 
-.. list-table:: Power on the workload (sign-off power check, run r17)
+.. list-table:: Power on the workload (sign-off power check, run r24)
    :header-rows: 1
 
    * - Corner
@@ -222,7 +230,7 @@ they are accessed. Budget 449 mW for the eight instances at FF, the worst corner
      - 46.4 mW
      - 22.4 mW
      - 4.0 mW
-     - 1.70 mW
+     - 1.71 mW
      - 371 mW
    * - TT (0.70 V, 25 C)
      - 49.4 mW
@@ -237,7 +245,7 @@ they are accessed. Budget 449 mW for the eight instances at FF, the worst corner
      - 0.95 mW
      - 449 mW
 
-.. list-table:: Power of an idle period (sign-off power check, run r17)
+.. list-table:: Power of an idle period (sign-off power check, run r24)
    :header-rows: 1
 
    * - Corner
@@ -263,7 +271,7 @@ In an idle period the memories take only their leakage, and the divider gate, wh
 The block's own static drop, with every M9 strap held at the ideal supply, is at most 0.56% of
 the supply on ``VDD`` and 0.50% on ``VSS``.
 
-.. list-table:: Static drop on the workload (sign-off drop check, run r17)
+.. list-table:: Static drop on the workload (sign-off drop check, run r24)
    :header-rows: 1
 
    * - Corner
@@ -271,7 +279,7 @@ the supply on ``VDD`` and 0.50% on ``VSS``.
      - ``VSS``
    * - SS
      - 0.53% (3.36 mV)
-     - 0.48% (3.01 mV)
+     - 0.48% (3.00 mV)
    * - TT
      - 0.53% (3.69 mV)
      - 0.47% (3.31 mV)
@@ -284,12 +292,13 @@ because their drops add. The top level's grid and bumps therefore have 2.44% of 
 left on ``VDD`` and 2.50% on ``VSS`` at the worst corner, measured at the block's straps.
 
 The layout flow's own estimate of the block's drop reads 0.61% on ``VDD`` and 0.59% on ``VSS`` at
-SS, and 0.66% and 0.65% at FF (run r16, on this layout). Its earlier 3.55% on release 1.0 came
+SS, and 0.66% and 0.65% at FF (run r16, on release 1.1's layout; it was not run on the ECO
+databases). Its earlier 3.55% on release 1.0 came
 from the activity that the estimate propagated through the arithmetic, which reached tens of
 transitions a cycle in the multipliers, not from its grid. The estimate now holds each logic net
 to one transition a cycle and adds the memories' fixed power, so it is an upper bound, with about
 twice sign-off's logic power. A hand calculation of the worst rail and its via stack up to the M5
-strap gives about 0.47% at SS (run r16). Budget the block at sign-off's figures above.
+strap gives about 0.47% at SS (run r16, on release 1.1's layout). Budget the block at sign-off's figures above.
 
 Resets
 ------
@@ -335,11 +344,11 @@ After scan, do the same: every register and memory holds arbitrary values.
 Test
 ----
 
-The block has 32 scan chains of 183 to 314 registers on ``scan_in[31:0]`` and
+The block has 32 scan chains of 183 to 337 registers on ``scan_in[31:0]`` and
 ``scan_out[31:0]``, with ``scan_en`` as the shift enable, all on the south edge. Every register
-is in a chain except the four of the two reset synchronizers, 9,892 in all. Shift at 100 MHz
+is in a chain except the four of the two reset synchronizers, 9,957 in all (run r24). Shift at 100 MHz
 (10 ns) on ``clk``. With ``scan_en`` high every clock gate is open, including the one that makes
-``clk_div2``, so the whole block shifts on ``clk``, and a load of the longest chain takes 314
+``clk_div2``, so the whole block shifts on ``clk``, and a load of the longest chain takes 337
 cycles. The kit's scan flop has only an inverted output, so each chain inverts its data once a
 register. ``scan_chains.txt`` in the views lists each chain's clock, length, inversion count and
 first and last register, as stitched. Repair buffers added later are inverter pairs, so the
