@@ -210,7 +210,7 @@ missing tool, file or report) fails as well.
      - Release 1.3: the ten timing phases and rates that put symbol 254 on base 509 and symbol
        255 on base 510, each alone (``alone``) and in a full-rate stream with the lane's next
        segment 512 cycles behind (``behind``), run as the bench's ``edges`` run against the
-       model in Verilator and Poppy: every codeword bit exact, the counters, the 544-cycle
+       model in Verilator and the team's simulator: every codeword bit exact, the counters, the 544-cycle
        limit and the 534-cycle floor. The generator fails unless it finds exactly the ten pairs,
        and draws each segment's last three samples until symbol 255's LLRs differ under the taps
        of a base of 511 and of 509

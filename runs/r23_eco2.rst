@@ -23,7 +23,7 @@ Cases
 -----
 
 ``tests/gen_symbol_255_cases.py`` writes two cases from the reference model, run as the bench's
-``edges`` run with ``CASE_ROOT`` on their folders (``make symbol-255``, in Verilator and Poppy).
+``edges`` run with ``CASE_ROOT`` on their folders (``make symbol-255``, in Verilator and the team's simulator).
 ``alone`` sends each pair's segment with nothing else in flight, and ``behind`` sends the ten in a
 full-rate stream with two more, so that each lane takes its next segment 512 cycles after the
 last. In ``behind`` every pair's symbol 255 is due in the cycle in which the next segment's first
@@ -40,13 +40,13 @@ Release 1.2                FAIL in both simulators:    FAIL in both simulators:
                            10) differs                 15) differs
 Release 1.2 and the mend   PASS in both,               PASS in both,
                            SEGMENT_CYCLES_MAX 538      SEGMENT_CYCLES_MAX 539
-                           (Verilator), 539 (Poppy)
+                           (Verilator), 539 (other)
 =========================  ==========================  ==========================
 
 On release 1.2 the first pair (``tau`` 1278, rate 1) fails in the word that holds symbol 255's
 LLRs. The bench stops at its first error. Single-pair cases outside the repository showed every
 pair failing alone, by a codeword that never came, and every pair failing with a follower, by a
-wrong word (in Poppy). A copy mended with mode 2's taps in place of mode 3's failed all four runs. The
+wrong word (in the team's simulator). A copy mended with mode 2's taps in place of mode 3's failed all four runs. The
 script takes about 100 s, most of it in two Verilator builds.
 
 Edits
@@ -242,6 +242,6 @@ What failed or went unchecked
   bench, so this run does not show whether the bench alone catches them. The release run, which
   counts the bench alone, gives the binding figure.
 - The one-lane build was not run with the new cases in sign-off: the bench sets no parameter,
-  and only a hierarchical override in Poppy, outside the repository, reached it (mend passed,
+  and only a hierarchical override in the team's simulator, outside the repository, reached it (mend passed,
   release 1.2 failed).
 

@@ -69,7 +69,6 @@ ECO's signed-off run r23 (``8af484d``) and r23's figures in ``runs/signoff.csv``
    gate_activity          PASS, log build/signoff/project_eco2/gate_activity.log
    project_checks: PASS
    release: symbol 255 cases
-   behind  poppy      PASS  0.2 s
         4204.970 ns [edges] all 1536 codeword beats matched, block idle
         4267.200 ns [edges] counters match: seg_tag 0 dsc_tag 0 frame 0 dsc_error 0 segments 12 codewords 12 clipped 0
         4284.980 ns [edges] SEGMENT_CYCLES_MAX 539 (floor 534, limit 544), PILOT_CYCLES_MAX 19
