@@ -10,51 +10,129 @@ hardened once and instantiated eight times on the gateway die.
 ![Release layout](doc/images/routed.png)
 
 The picture is the release 1.1 layout (OpenROAD's `save_image` of the final DEF of run r17,
-which the release runs r18 and r20 rebuilt byte for byte, reduced). Release 1.2 adds 534 cells
-to it and moves none; [doc/images/eco1.png](doc/images/eco1.png) marks them (`make eco-image`,
-run r19). The macros form one row: four sample banks in facing pairs at the west, the state table
+which the release runs r18, r20 and r24 rebuilt byte for byte, reduced). Release 1.2 adds 534
+cells to it and moves none, and [doc/images/eco1.png](doc/images/eco1.png) marks them (`make
+eco-image`, run r19). Release 1.3 adds 47 more in the two interpolators and moves none, and
+[doc/images/eco2.png](doc/images/eco2.png) marks them (`make eco2-image`, run r23). The macros form one row: four sample banks in facing pairs at the west, the state table
 in the middle and the two codeword memories at the east. Lane 0 lies north of the row and lane 1
 south of it.
 
 ## Targets
 
-Every figure below comes from the release 1.2 run r20, `make release` from a clean checkout of
-`9361ed7`, on the ECO database (flow variant `eco1`), unless its row names another run. The
-ECO's first signed-off run r19 at `d07fb19` gave the same layout, timing and power figures on a
-DEF equal to r20's byte for byte. Release 1.1's figures
-(run r18, `8e411b6`) are in its [record](runs/r18_release.rst); the last column gives those
-that the ECO changed. Power, drop and paths through the memories rest on the memories'
-typical-only models, so those figures are estimates. Each power figure is given with the
-requirements' fixed memory power for the drop analysis (24 mW) and without it.
+Every figure below comes from the release 1.3 run r24, `make release` from a clean checkout of
+`b3ee66e`, on the second ECO's database (flow variant `eco2`), unless its row names another run.
+The second ECO's first signed-off run r23 at `8af484d` gave the same layout, timing and power
+figures on a DEF equal to r24's byte for byte. Release 1.2's figures (run r20, `9361ed7`) are in
+its [record](runs/r20_release.rst), and the last column gives those that release 1.3 changed.
+Power, drop and paths through the memories rest on the memories' typical-only models, so those
+figures are estimates. Each power figure is given with the requirements' fixed memory power for
+the drop analysis (24 mW) and without it.
 
-| Target | Limit | Measured, release 1.2 | Run | Release 1.1, where it differs |
+| Target | Limit | Measured, release 1.3 | Run | Release 1.2, where it differs |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off; release 1.1 and 1.2: >= +25 ps | +30.1 ps WNS, routed and extracted | r20 `9361ed7` | |
-| Hold at SS and FF | slack >= 0; release 1.1 and 1.2: >= +10 ps at FF | +11.0 ps at FF, every mode and corner | r20 `9361ed7` | |
-| Hold buffers on the memory inputs | release 1.1: at most release 1.0's 359 and 10% | 40 (1,283 in all) | r20 `9361ed7` | 1,266 in all |
-| Samples a cycle, sustained | >= 2.0 | 2.0 | r20 `9361ed7` | |
-| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r20 `9361ed7` | |
-| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r20 `9361ed7` | |
-| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes | 70,190 standard cells after routing | r20 `9361ed7` | 69,656 |
-| ECO cells | release 1.2: at most 700 added, none moved | 534 added (65 registers, 452 gates, 17 hold buffers), none moved, removed or resized | r20 `9361ed7` | |
-| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r20 `9361ed7` | |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off; releases 1.1 to 1.3: >= +25 ps | +30.1 ps WNS, routed and extracted | r24 `b3ee66e` | |
+| Hold at SS and FF | slack >= 0; releases 1.1 to 1.3: >= +10 ps at FF | +11.0 ps at FF, every mode and corner | r24 `b3ee66e` | |
+| Hold buffers on the memory inputs | release 1.1: at most release 1.0's 359 and 10% | 40 (1,283 in all) | r24 `b3ee66e` | |
+| Samples a cycle, sustained | >= 2.0 | 2.0 | r24 `b3ee66e` | |
+| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r24 `b3ee66e` | |
+| Every symbol of every `tau` and `rate` computed | bit exact, within 544 cycles | the ten pairs with symbol 255 on base 510, alone and with the lane's next segment behind: 4 of 4 runs pass, in both simulators, 539 cycles at most | r24 `b3ee66e` | 0 of 4 (r23) |
+| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r24 `b3ee66e` | |
+| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes | 70,237 standard cells after routing | r24 `b3ee66e` | 70,190 |
+| ECO cells | release 1.3: at most 100 added, none moved; release 1.2: at most 700 | 47 added (18 gates, 29 repair buffers), none moved, removed or resized | r24 `b3ee66e` | 534 added to release 1.1 (65 registers, 452 gates, 17 hold buffers) |
+| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r24 `b3ee66e` | |
 | Starting utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.598:1 (outline as frozen) | r18 `8e411b6` | |
-| SLVT share | <= 28% of cells | 2.64% | r20 `9361ed7` | 2.66% |
-| Clock gating | throughout | 96.64% of 9,961 registers behind 35 register gates, one level; each of the 7 memories behind its own gate | r20 `9361ed7` | 96.61% of 9,896 |
-| Power on the workload at TT | release 1.1 and 1.2: <= 52 mW | 49.4 mW (25.4 without the fixed 24 mW) | r20 `9361ed7` | |
-| Power of an idle period at TT | release 1.1 and 1.2: <= 28 mW | 26.4 mW (2.4 without it) | r20 `9361ed7` | |
-| Memories' Liberty power at TT | release 1.1 and 1.2: <= 6 mW on the workload, <= 1.5 mW idle | 4.0 mW and 0.9 mW | r20 `9361ed7` | |
-| Scan chains | 32, <= 500 flops each | 32, 183 to 337 flops, each shifts in the final netlist | r20 `9361ed7` | 183 to 314 |
-| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r20 `9361ed7` | |
-| Coverage of lines and branches | >= 90% | 99.9% of lines, 99.6% of branches of the patched RTL, no exclusion | r20 `9361ed7` | 100%, 99.7% |
-| Mutants, all and control | >= 85% and >= 70% | 93.3% and 95% by the released bench alone, which binds at a release, in the patched RTL (the same draw as release 1.1's, none in the new logic) | r20 `9361ed7` | |
-| Clock insertion, skew | 350 / 420 ps, 80 ps with the memories | 273.3 / 252.3 ps maximum, skew 69.6 ps at SS with the memories | r20 `9361ed7` | 268.2 / 251.0, 64.9 ps |
-| Memory clock edge | 227 ps (the memories' limit), 60 ps aim | 32.1 ps at SS, 21.3 at TT, 15.6 at FF, at most | r20 `9361ed7` | |
-| Static IR drop | <= 3% a rail | 0.56% VDD, 0.50% VSS at most (FF); 0.53% and 0.47% at TT | r20 `9361ed7` | |
-| Hand-off views at a top level | setup and hold met | every corner, hold +52.7 ps at FF | r20 `9361ed7` | +52.2 ps |
+| SLVT share | <= 28% of cells | 2.66% | r24 `b3ee66e` | 2.64% |
+| Clock gating | throughout | 96.64% of 9,961 registers behind 35 register gates, one level; each of the 7 memories behind its own gate | r24 `b3ee66e` | |
+| Power on the workload at TT | releases 1.1 to 1.3: <= 52 mW | 49.4 mW (25.4 without the fixed 24 mW) | r24 `b3ee66e` | |
+| Power of an idle period at TT | releases 1.1 to 1.3: <= 28 mW | 26.4 mW (2.4 without it) | r24 `b3ee66e` | |
+| Memories' Liberty power at TT | releases 1.1 to 1.3: <= 6 mW on the workload, <= 1.5 mW idle | 4.0 mW and 0.9 mW | r24 `b3ee66e` | |
+| Scan chains | 32, <= 500 flops each | 32, 183 to 337 flops, each shifts in the final netlist | r24 `b3ee66e` | |
+| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r24 `b3ee66e` | |
+| Coverage of lines and branches | >= 90% | 99.9% of lines, 99.3% of branches of the patched RTL by the released bench alone, which binds at a release, no exclusion; 99.6% of branches with the extra benches (r23) | r24 `b3ee66e` | 99.9%, 99.6% |
+| Mutants, all and control | >= 85% and >= 70% | 93.3% and 95% by the released bench alone, which binds at a release, in the patched RTL (release 1.2's draw, none in the new logic) | r24 `b3ee66e` | |
+| Clock insertion, skew | 350 / 420 ps, 80 ps with the memories | 273.3 / 252.3 ps maximum, skew 69.6 ps at SS with the memories | r24 `b3ee66e` | |
+| Memory clock edge | 227 ps (the memories' limit), 60 ps aim | 32.1 ps at SS, 21.3 at TT, 15.6 at FF, at most | r24 `b3ee66e` | |
+| Static IR drop | <= 3% a rail | 0.56% VDD, 0.50% VSS at most (FF); 0.53% and 0.47% at TT | r24 `b3ee66e` | |
+| Hand-off views at a top level | setup and hold met | every corner, hold +52.7 ps at FF | r24 `b3ee66e` | |
 
 The IR drop is the block's own, fed from all its M9 straps, which are its supply pins. The top
 level's drop comes on top of it and has the rest of the 3% budget.
+
+## Release 1.3
+
+Release 1.3 is commit `b3ee66e`. `make release` ran in a fresh clone of it with an empty build
+folder in 52 minutes and passed (run r24, [record](runs/r24_release.rst)). To rebuild it,
+check out `b3ee66e` and run `make release` in a clean checkout: it rebuilds release 1.1's
+database and release 1.2's ECO, shows both equal to their released netlists and DEFs
+(`make release-1-1-check`, `make release-1-2-check`), applies the second ECO and signs it off.
+It gave `SIGNOFF PASS` with the release bars for `snohomish_brd_eco2`, passed the project checks
+(twelve) and the symbol 255 cases on it, gave the power and drop on the workload at SS and FF and
+the power of an idle period at SS, TT and FF, and met the release's goals in the runs that
+measure them. The second ECO's first signed-off run was r23 ([record](runs/r23_eco2.rst)).
+
+Release 1.3 mends the interpolator. Ten pairs of `tau` and `rate` (rate 1 to 4, about two samples
+a symbol) make symbol 255 complete on sample 511 together with symbol 254, from a base of 510.
+Release 1.2 and earlier never computed that symbol, so the lane stayed busy and the codeword
+stream stopped until the lane's next segment, and a segment right behind it got a wrong word.
+From release 1.3 the symbol is computed one cycle after sample 511 from the tap window, as one on
+a base of 511 already was, and its codeword is bit exact with the model within the 544-cycle
+bound (the Interpolator section and the cycle table of the [specification](doc/specification.rst)).
+Nothing else changes at the ports or registers. The change is a functional ECO on release 1.2's
+routed database, which stays frozen with release 1.1's. The hand-off views come from the second
+ECO's database ([integration notes](doc/integration.rst)).
+
+Changed:
+
+- `eco/symbol_255.patch` changes `brd_farrow`. `make eco2-tree` applies it after
+  `eco/count_clipped.patch` to a copy under `build/eco2/tree`, and `make eco2-equivalence`
+  proves the copy's netlist equal to its RTL.
+- `tests/gen_symbol_255_cases.py` writes cases of the ten pairs, each alone and with the lane's
+  next segment 512 cycles behind, from the model. `make symbol-255` runs them as the copy's
+  bench's `edges` run, in Verilator and the team's simulator. The released bench and its cases are unchanged.
+- `make eco2` works out the edits (`scripts/eco_symbol_255_edits.py`) and runs the ECO stage,
+  `flow/eco.tcl` (release 1.2's `flow/eco_clipped.tcl`, with its settings taken from the
+  environment), on release 1.2's final database as the flow variant `eco2`.
+- `signoff/snohomish_brd_eco2.toml` signs off the second ECO's database against the copy, with a
+  `[frozen]` table against release 1.2's final DEF, the release 1.3 goals and the symbol 255
+  cases as extra benches. `make signoff` and `make release` now sign off this configuration alone,
+  after checking the rebuilt releases 1.1 and 1.2 against their hashes.
+- The interface document states the register, strobe, reset and read-during-command rules that
+  it had left open, and the integration notes give the second ECO's figures.
+
+Closed at the release:
+
+- The ten pairs' symbol 255 is computed and bit exact, alone and with the lane's next segment
+  behind, in both simulators. Release 1.2's copy fails all four runs (run r23). Since
+  `b0b9dab`, after the release run, `make shared-samples` (in CI) shows over every `tau` and
+  `rate` that no other two symbols complete on one sample.
+- The ECO added 47 cells (18 gates and 29 repair buffers), against the goal of 100, and moved,
+  removed or resized none of release 1.2's; ports, pins, pin order, outline, placement and clock
+  tree are release 1.2's (sign-off `frozen`). It adds no register, so the scan chains and clock
+  sinks are release 1.2's.
+- Setup +30.1 ps at SS and hold +11.0 ps at FF, as in release 1.2. The interpolators' taps,
+  clamp modes and targets keep +30.7 ps at SS (+38.1 ps in release 1.2), and the release's power
+  goals hold.
+
+Open or weak, with the reason:
+
+- Every item that releases 1.2, 1.1 and 1.0 list below stays open.
+- At a release, coverage counts the released bench alone: 99.3% of branches, because the two
+  arms that load mode 3 are reached only by the symbol 255 cases (99.6% with them, run r23).
+- The new cases run outside the released bench's twelve runs, as extra benches, which sign-off
+  does not count at a release, and as a project check. Each pair's latency floor is checked only
+  as the largest in its case, and that the `behind` case puts every pair's next segment 512
+  cycles behind rests on the ingress rule, which a probe (not committed) showed in the simulator.
+- Each case draws its pairs' last three samples as large steps, so that symbol 255's taps tell
+  a base of 510 from 511 and 509. A smooth signal can't show the difference, since symbol 255 lies
+  within four 1024ths of a sample of `y[511]` for all ten pairs.
+- The one-lane build was run with the new cases only in the team's simulator outside the repository, through a
+  hierarchical parameter override that Verilator does not take.
+- Release 1.2's ECO runs with the held cells untouchable but not locked, so that it rebuilds byte
+  for byte. Repair can shift held cells while it legalizes its buffers, which the second ECO
+  prevents by locking them (run r23). Release 1.2's `frozen` check found none moved.
+- The second ECO repairs hold with a margin just below zero, so that release 1.2's endpoints stay
+  as they were signed off, and relies on sign-off's hold check for its own paths (+28.2 ps at FF
+  on the interpolators' endpoints).
 
 ## Release 1.2
 
@@ -85,6 +163,7 @@ Changed:
   proves that netlist equal to its RTL, and `make eco-unit` runs the unit bench. The patched
   bench gains the `clipping` run, which shares its bench entry with `edges`.
 - `make eco` takes release 1.1's final database and runs the ECO stage (`flow/eco_clipped.tcl`,
+  since release 1.3 `flow/eco.tcl`,
   with the edits that `scripts/eco_edits.py` works out), which writes the flow variant `eco1`
   and its GDS in about two minutes on four threads.
 - `signoff/snohomish_brd_eco1.toml` signs off the ECO database against the patched copy, with a
@@ -277,15 +356,16 @@ The test command is:
 
     make ci
 
-It runs the reference model's self-check, checks that the committed bench cases equal the
-generator's output, lints the RTL, runs `signoff run --only lock,design,bench,coverage,mutants`
-on release 1.1 and on the release 1.2 copy side by side, runs the copy's unit bench,
-synthesizes and checks that the netlist has no SLVT cell, runs the layout flow through detailed
-placement, proves the placed netlist equal to the RTL and the copy's netlist equal to its RTL,
-runs `signoff run --early` on the placed DEF, and checks the placed design against the floorplan,
-scan, slice, supply and SLVT rules. It also runs the held-value check of the sum gate's
-registers on release 1.1 and on the copy. `.ci/run` calls it. It took 18 minutes on this machine at
-`f119eac`, in a fresh clone with an empty HOME, beside a closed-gate run.
+It runs the reference model's self-check, checks that only symbols 254 and 255 can complete on
+one sample, checks that the committed bench cases equal the generator's output, lints the RTL, runs `signoff run --only lock,design,bench,coverage,mutants`
+on release 1.1 and on the release 1.3 copy (both patches) side by side, runs the release 1.2
+copy's unit bench and the release 1.3 copy's symbol 255 cases, synthesizes and checks that the
+netlist has no SLVT cell, runs the layout flow through detailed placement, proves the placed
+netlist equal to the RTL and each copy's netlist equal to its RTL, runs `signoff run --early` on
+the placed DEF, and checks the placed design against the floorplan, scan, slice, supply and SLVT
+rules. It also runs the held-value check of the sum gate's registers on release 1.1 and on the
+release 1.3 copy. `.ci/run` calls it. It took 14 minutes on this machine at `a342c75`, in a
+fresh clone with an empty HOME.
 The project's own checks, and how each was seen to fail, are listed in
 [doc/checks.rst](doc/checks.rst).
 
@@ -299,17 +379,20 @@ off in both modes and runs the project's checks beside it, which write and time 
 views. It then gives the sign-off power and drop on the workload at SS and FF and the power of
 an idle period at SS, TT and FF (`make corner-power`, `make idle-power`, the latter held to the
 release's idle goals), and writes the commit, the run time and every summary line to
-`build/signoff/release.txt`. It also applies the release 1.2 ECO and signs off the ECO
-database, its project checks and its power runs the same way. For release 1.2 it took
-204 minutes on four threads (run r20), for release 1.1 about two hours.
+`build/signoff/release.txt`. From release 1.3 it rebuilds release 1.1's layout and release
+1.2's ECO, checks both against their released hashes, applies the second ECO, and signs off that
+database alone, with its project checks, the symbol 255 cases and its power runs. For release 1.3
+it took 52 minutes on four threads (run r24), for release 1.2 204 minutes on another machine
+(run r20), for release 1.1 about two hours.
 
 Other targets: `make bench` runs the twelve bench runs in the two-state simulator, `make synth`,
 `make place` and `make layout-image` run single stages, and `make cases` regenerates the bench
-cases from the model. `make signoff` rebuilds the layout to GDS, applies the release 1.2 ECO, and
-runs the whole sign-off of each database in turn with the project's checks beside it.
-`make eco-project-checks` runs the project's checks on the ECO database alone, `make
-eco-image` draws the ECO region with the new cells marked, and `make eco-paths` gives the slack
-of the paths that the ECO touches on the inputs of both sign-off runs. `make views` writes the hand-off views (GDS,
+cases from the model. `make signoff` rebuilds the layout to GDS, applies both ECOs, and runs the
+whole sign-off of the second ECO's database with the project's checks beside it.
+`make eco-project-checks` and `make eco2-project-checks` run the project's checks on either ECO
+database alone, `make eco-image` and `make eco2-image` draw each ECO's region with its new cells
+marked, `make symbol-255` runs the symbol 255 cases, and `make eco-paths` gives the slack of the
+paths that the ECOs touch on the inputs of a sign-off run. `make views` writes the hand-off views (GDS,
 LEF, a timing model at each corner, netlist, SPEF, SDC and the scan chain table), `make views-top`
 times them at a top level, and `make pin-table` writes the abstract's pin table
 (`doc/pins.rst`) from them. `make clock-gating` counts the registers behind clock gates, `make
@@ -330,8 +413,8 @@ changes. Build results go to `build/`.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` lists them in order |
 | `tb/` | the top-level testbench, the gate activity check bound into it, simulation models of the memories and the clock gates, and `tb/pending`, the open items that the project lists |
 | `model/` | the bit-exact reference model and its self-check, and the Murphi models of the slot ordering |
-| `tests/` | the case generator and the cases it writes |
-| `eco/` | the release 1.2 patch that make applies to a copy of the checkout |
+| `tests/` | the case generator and the cases it writes, and the generator of the symbol 255 cases |
+| `eco/` | the release 1.2 and 1.3 patches that make applies to a copy of the checkout, and the hashes of releases 1.1 and 1.2 |
 | `constraints/` | `func.sdc`, `shift.sdc`, and `views.sdc` for the timing models |
 | `flow/` | layout flow settings and scripts: floorplan, macros, pins, grid, scan, slices |
 | `scripts/` | lint and the project's own checks |
