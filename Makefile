@@ -17,7 +17,7 @@ include tools/eco.mk
 
 .PHONY: ci functions model model-test shared-samples cases cases-check lint bench function early check-place check-supply check-slvt check-synth-vt \
   signoff release corner-power project-checks clock-gating gate-hide ir-activity idle-power pin-table eco-image eco2-image eco-paths \
-  hold-buffers gate-activity held-values symbol-255
+  hold-buffers gate-activity held-values symbol-255 segment-timer
 
 # Model-check the codeword-slot ordering, outside CI
 MODEL_SECONDS ?= 300
@@ -109,7 +109,7 @@ functions: eco2-tree
 	done; exit $$status
 
 # Everything that CI runs
-ci: model-test shared-samples cases-check lint functions eco-unit held-values symbol-255 synth check-synth-vt place equivalence \
+ci: model-test shared-samples cases-check lint functions eco-unit held-values symbol-255 segment-timer synth check-synth-vt place equivalence \
   eco-equivalence eco2-equivalence early check-place check-supply check-slvt
 	@echo "ci: every step passed"
 
@@ -202,6 +202,16 @@ held-values: eco2-tree
 symbol-255: eco2-tree
 	bash tools/symbol_255.sh $(ECO2_TREE)
 
+# Run the case in which lane 0 starts a segment in the cycle that its only queued segment writes its
+# last word, on release 1.1's RTL and on the copy with both patches, side by side, in both
+# simulators, and on a copy of each with the segment timer's fault in that cycle, which must fail
+segment-timer: eco2-tree
+	@mkdir -p build
+	@bash tools/segment_timer.sh . > build/segment_timer_base.log 2>&1 & base=$$!; \
+	bash tools/segment_timer.sh $(ECO2_TREE) > build/segment_timer_eco2.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	for run in base eco2; do echo "segment-timer: $$run"; cat build/segment_timer_$$run.log; done; exit $$status
+
 # Count the hold buffers of the finished layout, and hold those on the memories' inputs to
 # release 1.0's 359 and 10%
 HOLD_BUFFERS_MEMORY_LIMIT ?= 394
@@ -249,6 +259,8 @@ signoff: synth final eco eco2
 	$(MAKE) --no-print-directory eco2-project-checks-frozen || status=1; \
 	$(MAKE) --no-print-directory symbol-255 > $(SIGNOFF_OUT)/symbol_255.log 2>&1 || status=1; \
 	tail -n 5 $(SIGNOFF_OUT)/symbol_255.log; \
+	$(MAKE) --no-print-directory segment-timer > $(SIGNOFF_OUT)/segment_timer.log 2>&1 || status=1; \
+	grep -E '^segment-timer:|^(rtl|fault) |passed, [0-9]+ failed' $(SIGNOFF_OUT)/segment_timer.log; \
 	wait $$pid || status=1; \
 	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full_eco2.log; \
 	exit $$status
@@ -297,6 +309,7 @@ release:
 	  echo "release: sign-off_eco2"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full_eco2.log; \
 	  echo "release: project checks on the second ECO's database"; cat $(ECO2_CHECKS)/summary.txt; \
 	  echo "release: symbol 255 cases"; tail -n 5 $(SIGNOFF_OUT)/symbol_255.log; \
+	  echo "release: segment timer case"; grep -E '^segment-timer:|^(rtl|fault) |passed, [0-9]+ failed' $(SIGNOFF_OUT)/segment_timer.log; \
 	  for run in $(addsuffix _eco2,$(CORNER_POWER_RUNS) idle); do \
 	    echo "release: $$run"; grep -E '^(PASS|FAIL|N/A|figures)' $(SIGNOFF_OUT)/$$run.log; done; \
 	  test $$status -eq 0 && echo "release: PASS" || echo "release: FAIL"; } >> $(RELEASE_RECORD); \
