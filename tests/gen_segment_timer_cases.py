@@ -44,8 +44,9 @@ OTHER_GAP = 12
 
 # Gap before B's first beat. With no gap B starts 512 cycles after A, and A writes its last word
 # 533 to 538 cycles after its start, by the phase of the frame; each cycle of gap delays B's start
-# by one cycle, to the next start cycle. These gaps were chosen from a trace of the starts and last
-# writes of lane 0 (release 1.1's RTL, in Verilator), in which B started 528 to 540 cycles after A.
+# by about one cycle, to the next start cycle. In a trace of this case's starts and last writes
+# (release 1.1's RTL, in Verilator) B started 532, 536 or 540 cycles after A, and A wrote its last
+# word 534, 536 or 538 cycles after its start on lane 0 and 533, 535 or 537 on lane 1.
 DELAYS = range(8, 16)
 
 # Added to the idle gap, so that A starts at each phase of the bank phase against the frame
