@@ -222,6 +222,24 @@ missing tool, file or report) fails as well.
        sample, with symbol 255 on base 510 (exactly ten pairs) or 511 (2,570 pairs), as the
        specification's Interpolator section says
      - Rates up to 1,100, past the state table's 255: symbols 0 and 1 share a sample
+   * - ``tests/gen_segment_timer_cases.py``, ``tb/segment_timer_cover.sv`` and
+       ``tools/segment_timer.sh`` (``make segment-timer``, in CI)
+     - The status unit's segment timer in the cycle in which a lane starts a segment while the
+       only segment in its queue writes its last word. 48 groups of three segments, in traffic
+       without waits, make each lane start its next segment 532 to 540 cycles after the last one;
+       the bench's ``edges`` run, against the model, checks every codeword, the counters and
+       ``SEGMENT_CYCLES_MAX`` between the 534-cycle floor and the 544-cycle limit. The bound
+       cover module prints each cycle that meets the condition, and the script needs one on
+       lane 0 (lane 1 can't meet it: its last writes fall on the other parity of cycle from
+       every start). Runs on release 1.1's RTL and on the release 1.3 copy, in Verilator and
+       the team's simulator, then on a copy of each tree's RTL whose timer takes the stale
+       second start in that cycle (``rtl/brd_status.sv``, the oldest start's load on a pop), which
+       must fail on ``SEGMENT_CYCLES_MAX``
+     - Run r25: the faulty copy reads ``SEGMENT_CYCLES_MAX`` 18,135 on both trees, and a tree
+       carrying the fault in its own RTL failed both of its runs (and the faulty copy, for want
+       of the line to change). A case with the gaps before the last segment of each group cut to
+       0 and 1 cycle never reaches the condition: run in the team's simulator alone, its RTL and
+       faulty-copy runs both failed for want of a cover line
    * - ``make release-1-2-check`` (``eco/release_1_2.sha256``)
      - Release 1.3: the rebuilt release 1.2 ECO DEF and netlist equal those of runs r19 and r20,
        byte for byte

@@ -273,3 +273,14 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - 0 after detailed routing
      - 9,845
      - ``r24_release.rst``
+   * - r25
+     - ``cc5ee83``
+     - the segment timer case (``make segment-timer``) on release 1.1's RTL and the release 1.3
+       copy, each with a faulty copy that must fail; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r25_segment_timer.rst``

@@ -364,7 +364,7 @@ netlist has no SLVT cell, runs the layout flow through detailed placement, prove
 netlist equal to the RTL and each copy's netlist equal to its RTL, runs `signoff run --early` on
 the placed DEF, and checks the placed design against the floorplan, scan, slice, supply and SLVT
 rules. It also runs the held-value check of the sum gate's registers on release 1.1 and on the
-release 1.3 copy. `.ci/run` calls it. It took 14 minutes on this machine at `a342c75`, in a
+release 1.3 copy, and the segment timer case on both, with a faulty copy of each that must fail. `.ci/run` calls it. It took 14 minutes on this machine at `a342c75`, in a
 fresh clone with an empty HOME.
 The project's own checks, and how each was seen to fail, are listed in
 [doc/checks.rst](doc/checks.rst).
@@ -381,7 +381,8 @@ an idle period at SS, TT and FF (`make corner-power`, `make idle-power`, the lat
 release's idle goals), and writes the commit, the run time and every summary line to
 `build/signoff/release.txt`. From release 1.3 it rebuilds release 1.1's layout and release
 1.2's ECO, checks both against their released hashes, applies the second ECO, and signs off that
-database alone, with its project checks, the symbol 255 cases and its power runs. For release 1.3
+database alone, with its project checks, the symbol 255 cases and its power runs; from release
+1.4 it also runs the segment timer case. For release 1.3
 it took 52 minutes on four threads (run r24), for release 1.2 204 minutes on another machine
 (run r20), for release 1.1 about two hours.
 
@@ -391,7 +392,8 @@ cases from the model. `make signoff` rebuilds the layout to GDS, applies both EC
 whole sign-off of the second ECO's database with the project's checks beside it.
 `make eco-project-checks` and `make eco2-project-checks` run the project's checks on either ECO
 database alone, `make eco-image` and `make eco2-image` draw each ECO's region with its new cells
-marked, `make symbol-255` runs the symbol 255 cases, and `make eco-paths` gives the slack of the
+marked, `make symbol-255` runs the symbol 255 cases, `make segment-timer` runs the segment timer case
+(a lane starting a segment as the only one in its queue writes its last word), and `make eco-paths` gives the slack of the
 paths that the ECOs touch on the inputs of a sign-off run. `make views` writes the hand-off views (GDS,
 LEF, a timing model at each corner, netlist, SPEF, SDC and the scan chain table), `make views-top`
 times them at a top level, and `make pin-table` writes the abstract's pin table
@@ -411,9 +413,9 @@ changes. Build results go to `build/`.
 | Folder | Content |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` lists them in order |
-| `tb/` | the top-level testbench, the gate activity check bound into it, simulation models of the memories and the clock gates, and `tb/pending`, the open items that the project lists |
+| `tb/` | the top-level testbench, the gate activity check bound into it, the segment timer case's cover module, simulation models of the memories and the clock gates, and `tb/pending`, the open items that the project lists |
 | `model/` | the bit-exact reference model and its self-check, and the Murphi models of the slot ordering |
-| `tests/` | the case generator and the cases it writes, and the generator of the symbol 255 cases |
+| `tests/` | the case generator and the cases it writes, and the generators of the symbol 255 cases and of the segment timer case |
 | `eco/` | the release 1.2 and 1.3 patches that make applies to a copy of the checkout, and the hashes of releases 1.1 and 1.2 |
 | `constraints/` | `func.sdc`, `shift.sdc`, and `views.sdc` for the timing models |
 | `flow/` | layout flow settings and scripts: floorplan, macros, pins, grid, scan, slices |
