@@ -7,7 +7,8 @@ decoder pool. These notes give what the top level needs to place the eight insta
 power them, and close the die around them. The block's behaviour at its ports is in the
 interface document. Figures come from the release 1.3 run r24 on the database whose views are
 handed off, that of the second ECO (flow variant ``eco2``), at ``b3ee66e``, unless a row says
-otherwise.
+otherwise. Release 1.4 (``b726ac8``, run r26) adds a test only: it rebuilt the same
+database, byte for byte, and its views and figures are these.
 
 Outline and pins
 ----------------

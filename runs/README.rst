@@ -284,3 +284,15 @@ the FF corner with ideal clocks. A dash means that the stage did not produce the
      - \-
      - \-
      - ``r25_segment_timer.rst``
+   * - r26
+     - ``b726ac8``
+     - release 1.4: ``make release`` from a clean checkout on a machine shared with two CI
+       trials; the second ECO's database, equal to r24's, signed off with the release bars, with
+       the segment timer case
+     - +30.1 (extracted)
+     - 0
+     - +11.0 at FF
+     - none
+     - 0 after detailed routing
+     - 9,845
+     - ``r26_release.rst``

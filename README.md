@@ -19,44 +19,98 @@ south of it.
 
 ## Targets
 
-Every figure below comes from the release 1.3 run r24, `make release` from a clean checkout of
-`b3ee66e`, on the second ECO's database (flow variant `eco2`), unless its row names another run.
-The second ECO's first signed-off run r23 at `8af484d` gave the same layout, timing and power
-figures on a DEF equal to r24's byte for byte. Release 1.2's figures (run r20, `9361ed7`) are in
+Every figure below comes from the release 1.4 run r26, `make release` from a clean checkout of
+`b726ac8`, on the second ECO's database (flow variant `eco2`), unless its row names another run.
+Release 1.4 changes no RTL or layout: its DEF equals release 1.3's (run r24, `b3ee66e`) and the
+second ECO's first signed-off run r23's (`8af484d`) byte for byte, and r24 gave every figure
+below but the mutant count. Release 1.2's figures (run r20, `9361ed7`) are in
 its [record](runs/r20_release.rst), and the last column gives those that release 1.3 changed.
 Power, drop and paths through the memories rest on the memories' typical-only models, so those
 figures are estimates. Each power figure is given with the requirements' fixed memory power for
 the drop analysis (24 mW) and without it.
 
-| Target | Limit | Measured, release 1.3 | Run | Release 1.2, where it differs |
+| Target | Limit | Measured, release 1.4 | Run | Release 1.2, where it differs |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off; releases 1.1 to 1.3: >= +25 ps | +30.1 ps WNS, routed and extracted | r24 `b3ee66e` | |
-| Hold at SS and FF | slack >= 0; releases 1.1 to 1.3: >= +10 ps at FF | +11.0 ps at FF, every mode and corner | r24 `b3ee66e` | |
-| Hold buffers on the memory inputs | release 1.1: at most release 1.0's 359 and 10% | 40 (1,283 in all) | r24 `b3ee66e` | |
-| Samples a cycle, sustained | >= 2.0 | 2.0 | r24 `b3ee66e` | |
-| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r24 `b3ee66e` | |
-| Every symbol of every `tau` and `rate` computed | bit exact, within 544 cycles | the ten pairs with symbol 255 on base 510, alone and with the lane's next segment behind: 4 of 4 runs pass, in both simulators, 539 cycles at most | r24 `b3ee66e` | 0 of 4 (r23) |
-| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r24 `b3ee66e` | |
-| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes | 70,237 standard cells after routing | r24 `b3ee66e` | 70,190 |
-| ECO cells | release 1.3: at most 100 added, none moved; release 1.2: at most 700 | 47 added (18 gates, 29 repair buffers), none moved, removed or resized | r24 `b3ee66e` | 534 added to release 1.1 (65 registers, 452 gates, 17 hold buffers) |
-| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r24 `b3ee66e` | |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 at sign-off; releases 1.1 to 1.3: >= +25 ps | +30.1 ps WNS, routed and extracted | r26 `b726ac8` | |
+| Hold at SS and FF | slack >= 0; releases 1.1 to 1.3: >= +10 ps at FF | +11.0 ps at FF, every mode and corner | r26 `b726ac8` | |
+| Hold buffers on the memory inputs | release 1.1: at most release 1.0's 359 and 10% | 40 (1,283 in all) | r26 `b726ac8` | |
+| Samples a cycle, sustained | >= 2.0 | 2.0 | r26 `b726ac8` | |
+| Segment latency, first bank read to last LLR combined | <= 544 cycles | 530 | r26 `b726ac8` | |
+| Every symbol of every `tau` and `rate` computed | bit exact, within 544 cycles | the ten pairs with symbol 255 on base 510, alone and with the lane's next segment behind: 4 of 4 runs pass, in both simulators, 539 cycles at most | r26 `b726ac8` | 0 of 4 (r23) |
+| Pilot end to first corrected data symbol | <= 28 cycles | 19 | r26 `b726ac8` | |
+| Placed cells | about 50,000 in the requirements; about 72,000 planned with two lanes | 70,237 standard cells after routing | r26 `b726ac8` | 70,190 |
+| ECO cells | release 1.3: at most 100 added, none moved; release 1.2: at most 700 | 47 added (18 gates, 29 repair buffers), none moved, removed or resized | r26 `b726ac8` | 534 added to release 1.1 (65 registers, 452 gates, 17 hold buffers) |
+| Die area | <= 41,806 um2, the outline at freeze | 41,805.6 um2 | r26 `b726ac8` | |
 | Starting utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.598:1 (outline as frozen) | r18 `8e411b6` | |
-| SLVT share | <= 28% of cells | 2.66% | r24 `b3ee66e` | 2.64% |
-| Clock gating | throughout | 96.64% of 9,961 registers behind 35 register gates, one level; each of the 7 memories behind its own gate | r24 `b3ee66e` | |
-| Power on the workload at TT | releases 1.1 to 1.3: <= 52 mW | 49.4 mW (25.4 without the fixed 24 mW) | r24 `b3ee66e` | |
-| Power of an idle period at TT | releases 1.1 to 1.3: <= 28 mW | 26.4 mW (2.4 without it) | r24 `b3ee66e` | |
-| Memories' Liberty power at TT | releases 1.1 to 1.3: <= 6 mW on the workload, <= 1.5 mW idle | 4.0 mW and 0.9 mW | r24 `b3ee66e` | |
-| Scan chains | 32, <= 500 flops each | 32, 183 to 337 flops, each shifts in the final netlist | r24 `b3ee66e` | |
-| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r24 `b3ee66e` | |
-| Coverage of lines and branches | >= 90% | 99.9% of lines, 99.3% of branches of the patched RTL by the released bench alone, which binds at a release, no exclusion; 99.6% of branches with the extra benches (r23) | r24 `b3ee66e` | 99.9%, 99.6% |
-| Mutants, all and control | >= 85% and >= 70% | 93.3% and 95% by the released bench alone, which binds at a release, in the patched RTL (release 1.2's draw, none in the new logic) | r24 `b3ee66e` | |
-| Clock insertion, skew | 350 / 420 ps, 80 ps with the memories | 273.3 / 252.3 ps maximum, skew 69.6 ps at SS with the memories | r24 `b3ee66e` | |
-| Memory clock edge | 227 ps (the memories' limit), 60 ps aim | 32.1 ps at SS, 21.3 at TT, 15.6 at FF, at most | r24 `b3ee66e` | |
-| Static IR drop | <= 3% a rail | 0.56% VDD, 0.50% VSS at most (FF); 0.53% and 0.47% at TT | r24 `b3ee66e` | |
-| Hand-off views at a top level | setup and hold met | every corner, hold +52.7 ps at FF | r24 `b3ee66e` | |
+| SLVT share | <= 28% of cells | 2.66% | r26 `b726ac8` | 2.64% |
+| Clock gating | throughout | 96.64% of 9,961 registers behind 35 register gates, one level; each of the 7 memories behind its own gate | r26 `b726ac8` | |
+| Power on the workload at TT | releases 1.1 to 1.3: <= 52 mW | 49.4 mW (25.4 without the fixed 24 mW) | r26 `b726ac8` | |
+| Power of an idle period at TT | releases 1.1 to 1.3: <= 28 mW | 26.4 mW (2.4 without it) | r26 `b726ac8` | |
+| Memories' Liberty power at TT | releases 1.1 to 1.3: <= 6 mW on the workload, <= 1.5 mW idle | 4.0 mW and 0.9 mW | r26 `b726ac8` | |
+| Scan chains | 32, <= 500 flops each | 32, 183 to 337 flops, each shifts in the final netlist | r26 `b726ac8` | |
+| Lane slices | every register on its site, order and pitch | 1,844 registers in 19 columns a lane, pitch 105.3 um, on the routed database | r26 `b726ac8` | |
+| Coverage of lines and branches | >= 90% | 99.9% of lines, 99.3% of branches of the patched RTL by the released bench alone, which binds at a release, no exclusion; 99.6% of branches with the extra benches (r23) | r26 `b726ac8` | 99.9%, 99.6% |
+| Mutants, all and control | >= 85% and >= 70% | 90.0% and 95% by the released bench alone, which binds at a release, in the patched RTL (release 1.2's draw, none in the new logic); survivors 8, 23, 28 and 92, where release 1.3's r24 gave 93.3% without 23 | r26 `b726ac8` | |
+| Clock insertion, skew | 350 / 420 ps, 80 ps with the memories | 273.3 / 252.3 ps maximum, skew 69.6 ps at SS with the memories | r26 `b726ac8` | |
+| Memory clock edge | 227 ps (the memories' limit), 60 ps aim | 32.1 ps at SS, 21.3 at TT, 15.6 at FF, at most | r26 `b726ac8` | |
+| Static IR drop | <= 3% a rail | 0.56% VDD, 0.50% VSS at most (FF); 0.53% and 0.47% at TT | r26 `b726ac8` | |
+| Hand-off views at a top level | setup and hold met | every corner, hold +52.7 ps at FF | r26 `b726ac8` | |
 
 The IR drop is the block's own, fed from all its M9 straps, which are its supply pins. The top
 level's drop comes on top of it and has the rest of the 3% budget.
+
+## Release 1.4
+
+Release 1.4 is commit `b726ac8`. `make release` ran in a fresh clone of it with an empty build
+folder in 108 minutes, on a machine that two CI trials shared for its first half hour, and
+passed (run r26, [record](runs/r26_release.rst)). To rebuild it, check out `b726ac8` and run
+`make release` in a clean checkout: as for release 1.3, it rebuilds releases 1.1 and 1.2 and
+checks them by hash, applies the second ECO and signs it off. It gave `SIGNOFF PASS` with the
+release bars for `snohomish_brd_eco2`, passed the twelve project checks, the symbol 255 cases and
+the segment timer case on it, and met the release's goals in its power runs.
+
+Release 1.4 adds a test and changes no RTL, bench run, constraint or layout: the database, the
+hand-off views and every figure of release 1.3 stand. The new case makes a lane start a segment
+in the cycle in which the only segment in its queue writes its last word, so that the status
+unit's segment timer drops one start cycle and takes the next in one cycle. A fault that takes
+the stale start there (`rtl/brd_status.sv`) fails the case at the ports.
+
+Changed:
+
+- `tests/gen_segment_timer_cases.py` writes the case from the model: 48 groups of three
+  segments in traffic without waits, the last of each group in the first's lane, delayed so that
+  its start moves across the first's last write. The bench's `edges` run checks it, with
+  `SEGMENT_CYCLES_MAX` held between the 534-cycle floor and the 544-cycle limit.
+- `tb/segment_timer_cover.sv`, bound into the status unit, prints each cycle that meets the
+  condition; the script needs one on lane 0.
+- `make segment-timer` (in CI, in `make signoff` and in the release record) runs the case on
+  release 1.1's RTL and on the release 1.3 copy, in Verilator and the team's simulator, and on a
+  copy of each tree's RTL with the fault, which must fail. The faulty copies read
+  `SEGMENT_CYCLES_MAX` 18,135 (run r25).
+- `tb/pending` lists mutant 23, below.
+
+Closed at the release:
+
+- The fault in the segment timer's oldest start on a pop is caught, on both trees, at the ports
+  (run r25, and again in r26).
+
+Open or weak, with the reason:
+
+- Every item that releases 1.3, 1.2, 1.1 and 1.0 list below stays open.
+- Lane 1 can't meet the cycle, so the same fault in lane 1's timer can't be shown: a lane's last
+  write comes a fixed time after its position in the combiner's six-cycle frame, lane 1's on the
+  other parity of cycle from every start (reasoning from the RTL, which a trace agreed with).
+- The new case runs as a project check, not as a run of the released bench, so sign-off's
+  coverage and mutant counts do not include it. The faulty copies run in the team's simulator
+  only.
+- The two simulators reach the cycle five and six times, in different groups: their runs of this
+  case end 6 cycles apart. Where the difference comes from was not looked into.
+- Mutant 23 (the sum gate's enable stuck at 1) survived the released bench in r26, which r24 on
+  the same RTL and bench did not report: 90.0% of the draw over all modules, against 93.3%. It
+  changes no output (the held-value check finds nothing that reads those registers across a
+  closed edge), and the gate activity check, outside the released bench, catches it. Whether the
+  machine's load during r26 made the difference was not looked into.
+- r26's run time is that of a loaded machine, not the release's own.
 
 ## Release 1.3
 
@@ -382,8 +436,9 @@ release's idle goals), and writes the commit, the run time and every summary lin
 `build/signoff/release.txt`. From release 1.3 it rebuilds release 1.1's layout and release
 1.2's ECO, checks both against their released hashes, applies the second ECO, and signs off that
 database alone, with its project checks, the symbol 255 cases and its power runs; from release
-1.4 it also runs the segment timer case. For release 1.3
-it took 52 minutes on four threads (run r24), for release 1.2 204 minutes on another machine
+1.4 it also runs the segment timer case. For release 1.4
+it took 108 minutes on a machine shared with two CI trials (run r26), for release 1.3 52 minutes
+on four threads (run r24), for release 1.2 204 minutes on another machine
 (run r20), for release 1.1 about two hours.
 
 Other targets: `make bench` runs the twelve bench runs in the two-state simulator, `make synth`,
